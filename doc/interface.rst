@@ -85,8 +85,8 @@ Cluster ports
 
 Input budgets count from the mean clock arrival at the port registers. Command,
 result-ready and request-ready inputs arrive 0.45 ns after the clock edge, the
-read streams 0.4 ns after it, and every output must be valid 0.5 ns before the
-next edge. ``scan_in`` and ``scan_out`` have 1.6 ns against the shift clock of
+read streams 0.4 ns after it, and every output, ``scan_phase`` included, must be
+valid 0.5 ns before the next edge of ``clk``. ``scan_in`` and ``scan_out`` have 1.6 ns against the shift clock of
 their chain. Every input of a stream is captured in a register, and every output
 of a stream leaves a register.
 
@@ -286,7 +286,8 @@ Registers are 32 bits wide, at 8-bit word addresses.
      - ``BIST_ADDR``
      - R
      - 0
-     - first failing address of SRAM g in bits ``8g+7:8g``
+     - first failing address of SRAM g in bits ``8g+7:8g``, 0 while SRAM g has
+       not failed
    * - 0x08 to 0x0F
      - ``PROBES`` of tile t
      - R
@@ -352,7 +353,8 @@ Ordering and conflicts
   neighbour list in the fabric's memory.
 * BIST. A ``CTRL`` write with bit 0 starts BIST only when every queue is empty
   and every tile is idle. Otherwise it is refused: ``BIST`` bit 9 is set and an
-  error result with code 3 is returned. An accepted start clears bit 9. While
+  error result with code 3 is returned. An accepted start clears bit 9. A start
+  while BIST runs, with the cluster otherwise idle, restarts it. While
   BIST runs, an edge command at the head of the command stream waits with
   ``cmd_ready`` low. Register commands go on.
 * Register reads. A read returns the value after every earlier write and

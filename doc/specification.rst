@@ -1,0 +1,817 @@
+Drava-TCA specification
+=======================
+
+Drava-TCA counts the triangles of a graph one edge at a time. For an edge (a, b)
+a tile builds a hash table from the neighbour list of a and probes it with the
+neighbour list of b, and the number of hits is the number of triangles on the
+edge. The cluster ``tca_cluster`` holds eight identical tiles ``tca_tile`` and
+a top level that queues edge descriptors in four SRAMs, fetches lists from the
+fabric and returns counts. It is built in ASAP7 at 1.0 GHz.
+
+Everything seen at the ports, every field, register and ordering rule, is fixed
+in the Drava-TCA interface. This note describes how the design meets it, cycle
+by cycle where a bench needs the timing, and derives the main sizes and margins.
+Figures marked as estimates rest on the plan and on the platform's Liberty and
+LEF data. They hold until the flow measures them.
+
+Tile
+----
+
+A tile takes one edge at a time from its descriptor port. It asks the fabric for
+a's list, inserts the IDs into its table, then asks for b's list and probes the
+table with it. Lists arrive on the 128-bit read stream, four IDs a beat, one
+beat a cycle at most.
+
+Units
+~~~~~
+
+* Stream input. The port register takes one beat, checks its request tag
+  against the oldest outstanding request, and splits it into four lanes. A beat
+  with a wrong tag is discarded and flagged on ``res_stale``.
+* Hash units, one a lane. Each computes bank and slot from the ID and the seed
+  sampled for the edge, as the Drava-TCA interface, Hash, defines them.
+* Lane FIFOs, one a lane, eight entries deep. An entry holds the ID, its bank,
+  its slot and an insert flag. The head of each FIFO sits in its own register.
+* Crossbar arbiters, one a bank. Each is a round-robin arbiter over the four
+  lane heads that address its bank. A grant pops the winning lane in the same
+  cycle. A losing lane keeps its head and its bank.
+* Banks, eight, each of ``ENTRIES_PER_BANK`` (E) entries of a 24-bit key and a
+  valid bit. An entry's write is clock gated. A probe compares the key with
+  every valid entry of the bank. An insert writes the first free entry of the
+  window slot, slot+1, slot+2, slot+3, taken modulo E.
+* Spill buffer of 32 IDs, which holds the IDs whose window was full.
+* Count. The eight hit bits are added each cycle into the 32-bit count of the
+  edge. A count cannot overflow, because a list holds each 24-bit ID at most
+  once.
+* Edge controller. It takes descriptors, issues fetch requests, sequences the
+  chunks of build and probe passes, decides table reuse and emits one result an
+  edge.
+
+Probe pipeline
+~~~~~~~~~~~~~~
+
+A probe ID takes the stages below when it meets no bank conflict. Edge 0 is the
+clock edge at which the beat transfers at the tile port, and the work of stage
+n happens in the cycle that ends at edge n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - name
+     - work, and the register loaded at the end
+   * - 0
+     - handshake
+     - ``rd_valid`` and ``rd_ready`` high, port register
+   * - 1
+     - input register and hash
+     - tag check and four hashes, lane FIFO
+   * - 2
+     - lane head and arbitration
+     - bank decode of each head, round-robin grant and pop, granted request
+   * - 3
+     - bank request register
+     - the request travels to its bank, bank request register
+   * - 4
+     - compare
+     - E comparators of the bank, hit bit
+   * - 5
+     - hit register and add
+     - the eight hit bits are summed, sum register
+   * - 6
+     - count register
+     - the edge count
+   * - 7
+     - result
+     - the controller sees the pipeline empty, ``res_data`` and ``res_valid``
+   * - 8
+     - spare
+     - the limit
+
+The latency of an edge is the number of the edge at which ``res_valid`` rises,
+counted from the handshake of the edge's final probe beat. It must be at most 8
+and the design aims at 7, which leaves one cycle in hand. The loop from a lane
+head through bank decode, arbiter and pop back to the next head is the one
+single-cycle loop of the tile, and it is kept inside the placement region of
+the stream input.
+
+Build pipeline
+~~~~~~~~~~~~~~
+
+An insert takes the same stages 0 to 3. In stage 4 the bank checks the four
+slots of the window and writes the first free one, or returns the ID as a
+spill. A spilled ID is written into the spill buffer in stage 5. The controller
+counts every ID pushed into a lane FIFO and not yet placed or spilled. This is
+the count of IDs in flight that the admission rule below uses.
+
+A probe pass starts only when the IDs in flight are zero, so every probe of a
+chunk sees the whole table of that chunk.
+
+Read-stream admission
+~~~~~~~~~~~~~~~~~~~~~
+
+``rd_ready`` is a register in the tile, and the column unit feeds the tile from
+a skid buffer. A beat accepted at edge 0 is written into the lanes at edge 1,
+after ``rd_ready`` has already been set for the next cycle, so the tile admits
+by credit. It sets ``rd_ready`` for the next cycle
+only when every lane FIFO can take one ID from the beat in the port register
+and one from the beat that the present ``rd_ready`` may still accept, counting
+a pop in the same cycle as a free place. With eight-entry FIFOs this keeps the
+stream moving at full rate while no lane is backed up.
+
+The depth of eight follows from the probe rate. A losing lane keeps its bank,
+so even unbounded FIFOs reach only about 3.27 probes a cycle on random IDs.
+Cycle models of the plan gave 2.60 to 3.06 with four entries and 3.17 to 3.19
+with eight, against the target of 3.0 (estimates until the workload run
+measures ``tile_probes_per_kcycle``).
+
+Fetch requests
+~~~~~~~~~~~~~~
+
+* A build asks for a's list once a chunk, at the offset where the last chunk
+  stopped, for 6E IDs less the spilled IDs that the chunk takes first.
+* A probe pass asks for b's list from offset 0 in pieces of 256 IDs. A second
+  piece is asked for once eight beats of the first have arrived, so at most two
+  probe requests are outstanding. The tile stops at the beat with the
+  end-of-list flag. A piece asked for beyond the end is answered with one empty
+  beat, which the tile consumes.
+* Requests of one tile carry a 4-bit tag that starts at 0 after reset and steps
+  by one a request.
+
+Chunks and the spill buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chunk fills at most three quarters of the table, 6E IDs (96 at E = 16),
+spilled ones included. Random lists at E = 16 meet their first full window
+after a median of 54 IDs (10th percentile 36) and spill 8.2 IDs on average in
+a 96-ID build, 16 at most. These figures come from the reference model over 300
+random lists (``tca_model.py spill``, seed 3). Ending a chunk at the first full
+window would halve the chunk length, so a full window sends the ID to the spill
+buffer and the build goes on.
+
+* The next chunk starts with an empty table and inserts the spilled IDs first,
+  then continues the list where the last chunk stopped.
+* The first insert into an empty table always succeeds, so every chunk places
+  at least one ID.
+* When a's list is exhausted and the spill buffer still holds IDs, the next
+  chunk holds only spilled IDs. Such chunks repeat until the buffer is empty.
+* For every chunk the whole of b's list is probed, and the edge's count is the
+  sum over its chunks.
+
+Admission rule. Before a build beat is admitted, the spill buffer's free room
+must be at least the IDs in flight plus four. When the rule fails, the
+controller holds ``rd_ready`` low until the IDs in flight have drained and
+checks again. Only if it still fails does the chunk end at that beat boundary.
+The beats of the response after the boundary are drained without insertion and
+fetched again by the next chunk. The decision is taken before admission, so an
+ID is never in two chunks and never lost.
+
+The plan's rule was to stop when the free room was less than the IDs in flight.
+It fails on a list of 40 IDs that all hash to one bank and slot. The first beat
+fills the window and the next eight beats fill the buffer with 32 IDs. At the
+tenth beat the free room and the IDs in flight are both 0, and 0 < 0 is false,
+so the beat was admitted and its four IDs were lost. With the rule above the
+tenth beat waits for the next chunk. That list then takes ten chunks of four
+placed IDs each, and its count is exact.
+
+Within a bank the RTL places IDs in arbitration order, while the model places
+them in list order. Which ID finds a full window can therefore differ, and
+with it the chunk boundaries. The chunk count of the model is exact only for
+edges with no spill. The count is always the size of the intersection of the
+two lists, whatever the chunking.
+
+The chunk count saturates at 65,535. A list of 7 million IDs needs about 73,000
+chunks at E = 16.
+
+Table reuse
+~~~~~~~~~~~
+
+The table keeps the vertex it was built from, the 32-bit seed it was built with
+and a complete flag. The flag is set when the whole list fitted in one chunk
+with nothing spilled. A tile samples ``cfg_seed`` when it accepts a descriptor.
+The next edge reuses the table when the flag is set, one of its endpoints is
+the table's vertex, and the sampled seed equals the table's seed in all 32 bits.
+It then probes the other endpoint's list and reports a chunk count of 0.
+Otherwise it builds a and probes b.
+
+The seed is compared because the hash of a table built under one seed is
+useless under another. A seed write that lands during the build of v's
+complete list would otherwise leave a table that the next edge (v, w) probes
+with the new seed, counting about one eighth of the true value. Bits 31:24 do
+not enter the hash but are compared.
+
+Table clear
+~~~~~~~~~~~
+
+The complete flag is cleared by reset, by a build that is not reused, and by
+``cfg_clear``. The top pulses ``cfg_clear`` on every tile for a ``CTRL`` write
+with bit 1, after every queue is empty and every tile idle. Without it a host
+that loads another graph with the seed unchanged would get a reused table of
+the old list, and a wrong count, whenever the first edge shared the last
+endpoint.
+
+Status outputs
+~~~~~~~~~~~~~~
+
+``res_idle``, ``res_probes`` and ``res_stale`` are registered and feed the
+``STATUS``, ``PROBES``, ``BUSY`` and ``STALE`` registers of the top.
+``res_probes`` counts the probe IDs that reached a comparator in the previous
+cycle, 0 to 4.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - role
+   * - command decoder
+     - takes ``cmd_*`` beats, sends edges to their tile's queue and register
+       commands to the register block
+   * - descriptor queues
+     - four ``fakeram_256x64`` behind ``tca_sram_256x64``, SRAM g holding 128
+       entries for tile g (words 0 to 127) and 128 for tile g+4
+   * - column unit, one a column
+     - queue pointers, one prefetched descriptor a tile, read-stream skid
+       buffers of both tiles, round-robin merge of the two tiles' requests and
+       results, the BIST engine of SRAM g, the group clock gate and the
+       column's reset registers
+   * - request arbiter
+     - round-robin over the four columns onto ``req_*``, adding the tile number
+   * - result arbiter
+     - round-robin over the four columns and the register block onto ``res_*``
+   * - register block
+     - ``SEED``, ``CTRL``, ``STATUS``, ``BIST``, ``BIST_ADDR`` and the
+       counters of each tile
+   * - clock and test control
+     - reset synchronizer, the central reset register, the phase sequencer and
+       the capture pulse
+
+Commands and queues
+~~~~~~~~~~~~~~~~~~~
+
+The decoder takes the command stream as the Drava-TCA interface, Command
+stream, lays it out. An edge for a full queue holds ``cmd_ready`` low, and every
+command behind it waits. A ``CTRL`` write with bit 1 also holds ``cmd_ready``
+low until every queue is empty and every tile idle, so the clear acts after
+every edge accepted before it. A write with several ``CTRL`` bits set performs
+each action once the write is consumed, so a BIST start in the same write as a
+clear is judged after the wait and is accepted.
+
+Results of one tile leave in descriptor order, because a tile finishes its
+edges in order and the column merges the two tiles' results without
+reordering either. Register data and error results leave in command order.
+
+Registers and errors
+~~~~~~~~~~~~~~~~~~~~
+
+The register map, the reset values and the error codes are those of the
+Drava-TCA interface, Registers and Result stream. A counter read waits a few
+cycles while the register block selects the tile's counter, and other register
+commands wait behind it, so the command order of register results holds.
+
+BIST
+~~~~
+
+BIST runs March C- on all four SRAMs at once, one operation a cycle, with
+solid backgrounds of all zeros and all ones. The elements run in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - address order
+     - operations
+   * - 0
+     - up
+     - write 0
+   * - 1
+     - up
+     - read 0, write 1
+   * - 2
+     - up
+     - read 1, write 0
+   * - 3
+     - down
+     - read 0, write 1
+   * - 4
+     - down
+     - read 1, write 0
+   * - 5
+     - up
+     - read 0
+
+A run takes 2,560 operations plus the read latency. The first failing address
+is the address of the first read, in this order, whose data differs from the
+expected word. A stuck-at-1 cell therefore fails in element 1 and a stuck-at-0
+cell in element 2, and a stuck-at-1 cell at a higher address is reported ahead
+of a stuck-at-0 cell at a lower one. March C- detects every stuck-at,
+transition and unlinked coupling fault that MATS++ detects, and more.
+
+A start is accepted only when every queue is empty and every tile idle. A start
+during a run meets that condition and restarts the test. While BIST runs, an
+edge at the head of the command stream waits and register commands go on. The
+SRAM contents after BIST are all zeros, which does not matter because the
+queues are empty.
+
+Reset
+-----
+
+The cluster has one clock domain, and ``rst_n`` resets all of it. ``rst_n``
+clears the two-flop synchronizer ``tca_sync`` asynchronously. The synchronizer
+feeds the central reset register, which feeds each column's reset register,
+which feeds the column's tile reset register, which drives the tile's ``rst``.
+Every functional flop resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. In ``test_mode`` the synchronizer is bypassed and the
+tester drives the reset tree directly.
+
+The table below counts rising edges of ``clk`` after ``rst_n`` falls or rises.
+The later edge of each range applies when ``rst_n`` changes too close to an edge
+for the register that samples it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset signal
+     - high from edge
+     - low from edge
+   * - synchronizer output (active low)
+     - 0, asynchronous
+     - 2 to 3
+   * - central reset register
+     - 1 to 2
+     - 3 to 4
+   * - column reset register
+     - 2 to 3
+     - 4 to 5
+   * - tile reset register, driving ``rst``
+     - 3 to 4
+     - 5 to 6
+
+A unit's flops take their reset values at the edge after their reset signal
+rises, and run again from the edge after it falls. While a unit is in reset its
+ready and valid outputs are low, and a tile's stay low for one more cycle.
+``cmd_ready`` is low from edge 3 at the latest and every ``rdN_ready`` from
+edge 4. Transfers may still take place on a port in the cycles before the reset
+reaches it, and a beat taken then is dropped with the register that holds it.
+
+The table entries have no reset. Every build starts by clearing its table, and
+reset clears the complete flag, so no entry is read before it is written.
+
+The minimum length of ``rst_n`` low is 16 cycles. The design itself needs 5,
+because the farthest flop takes reset at edge 5 at the latest. The synchronizer
+is cleared asynchronously and the pulse is carried whole down the reset tree,
+so every flop then stays in reset for as long as ``rst_n`` is low plus the 2 to
+3 cycles of release. The rest covers the handshake that reset must clear beyond
+the cluster. The fabric must drop every response that it owes while ``rst_n``
+is low. Every ``rdN_ready`` is low from edge 4 at the latest, so 16 cycles give
+the fabric at least 12 cycles in which nothing is accepted, to flush its return
+path. The 16 cycles also keep the minimum unchanged if timing closure adds a
+register to each of the three stages of the reset tree. The benches apply the
+reset at exactly 16 cycles from a random state.
+
+A stale beat that arrives after reset is discarded unless its tag equals the
+tag of the tile's oldest outstanding request, so the fabric's rule is needed.
+
+Clocks and test
+---------------
+
+Clock groups
+~~~~~~~~~~~~
+
+Group g holds tiles g and g+4, SRAM g, column g and a quarter of the central
+logic. Each group has one clock gate ``tca_clock_gate`` in its column unit,
+driven from ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``, ``scan_en``
+     - group clocks
+     - timed as
+   * - ``func``
+     - 0, 0
+     - every gate open
+     - ``clk`` at 1.0 ns
+   * - ``shift``
+     - 1, 1
+     - gate g open in cycles g modulo 4 of the shift
+     - ``shift_clk0`` to ``shift_clk3``, 4.0 ns, rising at g ns
+   * - ``capture``
+     - 1, 0
+     - one pulse on every gate together
+     - ``clk`` at 1.0 ns
+
+Group skew must be under 100 ps and groups at least 0.8 ns apart at the
+registers in ``shift``. The four group trees must also match each other within
+the hold margin, because ``func`` and ``capture`` time paths between groups on
+one edge.
+
+In ``shift`` a functional path from group g to group g+1, or from 3 to 0, keeps
+about 1 ns but carries 0.12 ns of uncertainty, because the scan flop's setup
+check on D is not conditioned on SE. Every path between groups is therefore
+register to register with little logic, and the flow times ``shift`` as well as
+``func`` before routing.
+
+Shift sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer runs on ``clk`` and samples ``scan_en`` through ``tca_sync``.
+Its flops and the synchronizer's are not scanned. The internal scan enable is
+high while ``test_mode`` is high and either ``scan_en`` or the sequencer's hold
+register is high. It therefore rises with the port and falls only when the
+sequencer clears the hold register.
+
+* After ``scan_en`` rises, every gate stays closed for 4 cycles after the
+  sampled rise, then shifting starts at group 0 and rotates through the groups.
+* After ``scan_en`` falls, the sequencer finishes the rotation at group 3,
+  clears the hold register in the next cycle, keeps every gate closed for
+  4 cycles, gives one capture pulse on all four groups, and keeps them closed
+  until ``scan_en`` rises again.
+* ``scan_phase`` is a register on ``clk`` at the west edge, high in every cycle
+  that begins with a group 0 edge and in the cycle of the capture pulse. It is
+  timed in every mode with the output budget of ``res_valid``, because the
+  Drava-TCA interface gives it none of its own.
+
+``scan_en`` is held by case analysis in every mode, so no timing run checks its
+transition. The settling cycles make that transition safe by construction, and
+an assertion in the sequencer checks that no group clock edge follows a change
+of the internal scan enable within 4 cycles. The tester needs ``scan_phase``
+because the divided clocks are internal. It aligns ``scan_in`` and ``scan_out``
+of each chain to the phase of that chain's group.
+
+Scan chains
+~~~~~~~~~~~
+
+* A tile has eight chains, balanced within 5%. The top has four, one a group,
+  balanced within 5%.
+* Cluster chain 8g+k is chain k of tile g, a lockup latch on group g's clock,
+  and chain k of tile g+4. Chains 32 to 35 are the central logic of groups 0
+  to 3.
+* A top chain that must cross groups to stay balanced goes only from a later
+  phase to an earlier one, through a lockup latch that is transparent while the
+  launching clock is low. Data launched by a later group is captured at the
+  earlier group's next edge, 1 to 3 ns later. Data launched by an earlier group
+  would be captured later in the same rotation and move two flops in one
+  shift.
+* The flow writes the chain order file with the order and polarity of every
+  chain. A script traces every chain and fails on any other crossing.
+
+Chain lengths move with E. A tile holds about 200E + 2,800 flops, 6,000 at
+E = 16 (estimate). A tile chain is an eighth of that and a pair chain a
+quarter, about 1,300, 1,500 and 1,900 flops at E = 12, 16 and 24. The top chains
+stay near 1,225 (estimate). Balance is therefore held at each level, and the
+chain script reports the longest cluster chain, which sets the shift length.
+
+Floorplan and sizes
+-------------------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is square at 54% utilization. Its side is
+:math:`s = \sqrt{(F a_f + C a_c) / 0.54}`, where F flops of area
+:math:`a_f` and C other cells of mean area :math:`a_c` make up the placed
+cells. The estimate is 25,000 cells, of which F = 6,000 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - flops at E = 16 (estimate)
+   * - banks, 8 x E entries of 25 bits
+     - 3,200
+   * - lane FIFOs, 4 x 8 entries of 33 bits
+     - 1,056
+   * - spill buffer, 32 x 24 bits
+     - 768
+   * - port, hash stage, bank request and hit registers
+     - 400
+   * - count, result, controller, descriptor and fetch registers
+     - 600
+
+With :math:`a_f` = 0.3645 um² (SDFHx1 after scan insertion) and
+:math:`a_c` about 0.075 um² (NAND2x1 0.087, INVx1 0.044, XOR2xp5 0.131), the
+cell area is about 3,600 um² and s is about 82 um. The plan's 80 um
+corresponds to a mean cell area of 0.138 um². Both are estimates until the
+first synthesis and placement give the real cell count and area.
+
+Every tile pin is on the south edge, with ``clk`` at its middle. The tile has
+373 pins, about 0.22 um of edge each. The stream input, lane FIFOs and
+arbiters sit in one region next to the pins, and the banks are placed around
+it. Tile routing uses M1 to M6, and its supply pins are M6 straps.
+
+Spine
+~~~~~
+
+The spine between the tile rows holds the top's logic and its four SRAMs. The
+30 x 30 um keep-out at its centre blocks placement of every cell and routing on
+M1 to M6, so every east-west wire of the top passes it on M4 or M6 in the bands
+above and below. With the decoder, the register block and both arbiters west of
+the keep-out, and after each column merges its two tiles, about 440 wires cross
+(estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing group
+     - wires
+   * - requests of columns 2 and 3, 61 bits, tile bit, valid, ready
+     - 128
+   * - results of columns 2 and 3, 59 bits, tile bit, valid, ready
+     - 124
+   * - descriptor bus to columns 2 and 3
+     - 64
+   * - seed, ``CTRL`` pulses, reset
+     - 36
+   * - tile status, probe counts and stale flags of 4 tiles, BIST results of 2 SRAMs
+     - 46
+   * - scan data of chains 16 to 31, 34 and 35, scan controls
+     - 44
+
+The ASAP7 pitches are 0.048 um on M4 and 0.064 um on M6, 20.8 and 15.6 tracks
+a micrometre. If the spine keeps the tile's M6 supply pair every 5.4 um, that
+pair blocks about 14% of the M6 tracks, leaving 34.3 tracks a micrometre of
+band. At most 70% of them may be used, so the 440 wires need
+440 / (0.7 x 34.3) = 18.3 um of band, 9.2 um above and below the keep-out.
+
+* The wires alone set the spine at 30 + 18.3 = 48.3 um or more.
+* An SRAM placed upright needs 42 um plus a 2 um halo on each side, 46 um.
+* We keep the spine at 60 um. The crossing then uses 43% of the tracks in two
+  15 um bands, so the wire count can grow by 60% before it reaches 70%.
+
+The plan's first arrangement, with both arbiters of all eight tiles on one side,
+needed about 690 crossing wires. In two 13 um bands that is 77% of the usable
+tracks at these pitches, over the 70% limit.
+
+SRAM g sits at the outer end of spine segment g with its pins toward the
+segment's logic. The column unit lies between the pin rows of its two tiles.
+The central units sit west and east of the keep-out.
+
+Die outline
+~~~~~~~~~~~
+
+With tile side s, channels c = 8 um between tiles and between a tile and the
+spine, spine height h = 60 um and a margin m = 4 um to the die edge:
+
+* width 4s + 3c + 2m = 360 um at s = 82
+* height 2s + 2c + h + 2m = 248 um at s = 82
+
+Each micrometre of tile side adds 4 um to the width and 2 um to the height. The
+outline is fixed from the placed tile area at RTL freeze and then held by the
+die area goal.
+
+The north row is placed R0 and the south row MX, so every tile's pins face the
+spine. Read streams enter the south edge under their column and climb over the
+south tile on M7 to the column unit. The request port sits on the south edge at
+the centre channel. Command, result, clock, reset and test ports sit on the west
+edge within the spine's height. The top routes signals up to M7, and M8 and M9
+carry only the grid.
+
+Power grid and bumps
+--------------------
+
+The tile grid has M1 rails, an M2 overlay and M5 and M6 straps. The top has the
+same grid in the spine, M7 straps over everything joined to the tiles' M6
+pins, and M8 and M9 meshes.
+
+The cluster sits under one bump array on a 50 um pitch. Its sites alternate
+between VDD and VSS in both directions, so every bump's four neighbours are of
+the other rail. On a die of about 360 x 248 um the array has 7 columns and 5
+rows, centred on the die, at x = W/2 + 50i for i = -3 to 3 and y = H/2 + 50j for
+j = -2 to 2. Sites with i + j even are VDD (18 bumps) and the others VSS
+(17 bumps). Each pad is taken as 25 x 25 um. A bump feeds its rail at one
+point, on that rail's M9 strap nearest the site centre, which must lie inside
+the pad. These points are the only feed points of the IR analysis. Counting a
+separate array for each rail would have doubled the bumps.
+
+The statement of work allows a static drop of 3% at 1.25 times each mode's
+power. A static drop scales with the current, so the allowance at the measured
+power is 3% / 1.25 = 2.4%. The drops of the two levels add, and we split the
+2.4% into 0.4% for the tile and 2.0% for the top. The tile's grid is short and
+dense, and every point of it lies within half a strap pitch (2.7 um) of an M6
+pin that the top's M7 straps feed. The top carries the whole cluster current from the
+bumps down through M9, M8 and M7, so it gets the larger share.
+
+For IR each SRAM counts as 3 mW in ``func`` and 0.5 mW in ``shift``. The
+``func`` workload has every tile probing random IDs, and the ``shift`` workload
+shifts random data through every chain.
+
+Tile port budgets
+-----------------
+
+Every tile port meets a register of the column unit on the other side of a
+channel wire. The budgets count from the mean clock arrival at the tile's
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port kind
+     - budget
+   * - inputs
+     - arrive at most 0.30 ns and at least 0.03 ns after the clock
+   * - outputs
+     - valid 0.30 ns before the next edge, hold 0
+
+The 0.30 ns covers the column's side of each path at SS. The delays below are
+estimates from the Liberty and from the platform's wire values (32 ohm and
+0.17 fF a micrometre), for a wire of up to 80 um from the column register to
+the farthest tile pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input path, column to tile
+     - ns
+   * - column register clock to output (SDFHx2, LVT)
+     - 0.085
+   * - one repeater
+     - 0.035
+   * - channel and spine wire
+     - 0.050
+   * - column clock later than the tile's mean arrival
+     - 0.060
+   * - 5% OCV on the above
+     - 0.012
+   * - total, against 0.30
+     - 0.242
+
+.. list-table::
+   :header-rows: 1
+
+   * - output path, tile to column
+     - ns
+   * - channel and spine wire, one repeater
+     - 0.085
+   * - column register setup (SDFHx2, LVT)
+     - 0.028
+   * - column clock earlier than the tile's mean arrival
+     - 0.060
+   * - 5% OCV on the above
+     - 0.009
+   * - total, against 0.30
+     - 0.182
+
+After 0.03 ns of setup uncertainty the tile keeps 0.67 ns for its own side of
+each port, which is ample for a port register placed next to the pin. The 0.03 ns minimum is
+below the fastest clock to output of the column register at FF, about 0.04 ns,
+so the top meets it as long as the column's launch clock is not more than about
+10 ps earlier than the tile's mean arrival. The hold of 0 on outputs leaves the
+column's capture register a margin of the tile's own clock to output, about
+0.04 ns at FF. The flat timing of both levels checks both.
+
+In ``shift`` the same budgets apply against the 4.0 ns shift clock of the
+tile's group, because the paths and the wires are the same.
+
+Sizing parameter
+----------------
+
+``ENTRIES_PER_BANK`` moves the tile's size most. It may be set from 12 to 24.
+It is set once, from the first synthesis, to the value whose placed cell count
+comes nearest 25,000 a tile, and it is never overridden at instantiation. Each
+step adds about 200 flops and 8 comparators of 24 bits to a tile, about 500
+cells (estimate). It scales the chunk length (6E) and the scan chains, and
+leaves the probe rate unchanged.
+
+Reference model
+---------------
+
+``model/tca_model.py`` is the reference model. It is untimed and bit-exact
+where the Drava-TCA interface fixes bits.
+
+* Hash, bank and slot for every E from 12 to 24.
+* A tile with its table, the four-slot window, the spill buffer, the admission
+  rule, chunking, table reuse with its seed rule, the clear and the saturating
+  chunk count. It places the IDs of a beat in list order and takes each beat
+  only after the last one is placed, so the IDs in flight are always 0 and the
+  admission rule reduces to a free room of at least four. Its chunk count is
+  exact only for edges with no spill. Its counts are always exact.
+* The cluster with its command decoding, queues of 128, per-tile result order,
+  registers, error results and BIST. Edges are processed when the caller steps a
+  tile, and BIST finishes at once. ``BUSY`` depends on cycles and ``STALE`` on
+  the fabric, so a bench supplies both.
+* March C- over a 256 x 64 memory with an optional list of stuck-at cells,
+  giving done, fail and the first failing address.
+
+``tests/test_model.py`` checks the model with pytest, and
+``python3 model/tca_model.py --help`` lists its commands.
+
+Verification plan
+-----------------
+
+The tile bench and the cluster bench are written from this note and the
+Drava-TCA interface by someone other than the RTL's author. Both are
+self-checking. They compare every count with the set intersection of the two
+lists, and compare chunk counts with the reference model only where no ID
+spills.
+
+Figures:
+
+* ``tile_probes_per_kcycle`` is the number of probe IDs that a tile compares per
+  1,000 cycles of its probe passes, in steady state over a probe pass of at
+  least 2,048 IDs with the read stream always valid, from the handshake of the
+  first probe beat to that of the last. The cluster bench prints the lowest
+  tile. The goal is at least 3,000 at both levels.
+* ``port_to_count_cycles`` is the latency of the Probe pipeline section,
+  measured only by the directed latency run. The goal is at most 8.
+
+The run list below is fixed. The labels in brackets name the findings of the
+design review record that each run covers.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - level
+     - run
+     - covers
+   * - tile
+     - workload
+     - random IDs, read stream always valid, probe pass of at least 2,048 IDs,
+       prints ``tile_probes_per_kcycle`` (R1)
+   * - tile
+     - latency
+     - conflict-free final beat (four IDs in four banks, empty FIFOs), prints
+       ``port_to_count_cycles`` (R6)
+   * - tile
+     - reset
+     - reset alone in mid-traffic on every stream, access in the first cycle
+       after reset ends, reset at minimum length from a random start state (R4)
+   * - tile
+     - backpressure
+     - random stalls on ``rd_valid``, ``fetch_ready``, ``res_ready`` and
+       ``desc_valid``
+   * - tile
+     - lists
+     - empty lists, lists of 96 and 97 IDs, chunk counts (R5, R10)
+   * - tile
+     - spill
+     - spill buffer forced full (40 or more IDs in one bank and slot, beats ten
+       cycles apart), full window on a chunk's last beat (R2, S1)
+   * - tile
+     - reuse
+     - reuse across consecutive edges sharing an endpoint, no reuse when
+       incomplete (R3)
+   * - tile
+     - seed
+     - seed change in each phase of an edge (idle, build, probe, result)
+       followed by an edge sharing the endpoint (R3)
+   * - tile
+     - stale
+     - stale beats with wrong tags after reset, discarded and counted on
+       ``res_stale`` (R4)
+   * - tile
+     - clear
+     - ``cfg_clear`` between edges on the same vertex with changed lists (S2)
+   * - cluster
+     - workload
+     - every tile probing random IDs, prints ``tile_probes_per_kcycle`` of the
+       lowest tile (R1)
+   * - cluster
+     - reset
+     - ``rst_n`` alone in mid-traffic on every stream, access in the first cycle
+       after, minimum length of 16 cycles from a random state (R4)
+   * - cluster
+     - backpressure
+     - random stalls on ``res_ready``, ``req_ready``, ``rdN_valid`` and
+       ``cmd_valid``
+   * - cluster
+     - queue_full
+     - 129 or more descriptors to one tile holding ``cmd_ready`` low, order of
+       results per tile
+   * - cluster
+     - registers
+     - every register's reset value, writes and reads, error codes 1 and 2, read
+       order, counters (R10 field)
+   * - cluster
+     - bist
+     - BIST passing on all four SRAMs, start refused while busy (error 3)
+   * - cluster
+     - bist_fault
+     - BIST with a stuck-at cell injected through the bench's SRAM model, first
+       failing address of each macro
+   * - cluster
+     - reuse_clear
+     - table reuse across edges, and ``CTRL`` table clear after a change of
+       lists (S2)
+   * - cluster
+     - seed
+     - ``SEED`` write in each phase of an edge, counts unchanged (R3)
+   * - cluster
+     - scan_modes
+     - ``test_mode`` shift and capture sequencing, group clock rotation,
+       ``scan_phase``, settling of 4 cycles around ``scan_en`` changes, capture
+       pulse (S3, S4)
+
+The project's own scripts cover what ``signoff`` does not measure: SLVT share
+(at most 28% of cells), group skew and separation, utilization and channels,
+the keep-out, pin sides, macro orientation, chain tracing and balance, a scan
+shift simulation through every chain, flat timing of both levels in every
+mode, a four-state reset simulation in which no control output is unknown
+after reset, BIST on the final netlist, and ``shift`` IR.
+
+The only figures in this note that come from a run are those of the reference
+model. The others are estimates or targets until the benches and the flow
+measure them.
