@@ -407,9 +407,15 @@ apart. ``scan_phase`` is high in each cycle that begins with a group 0 edge, so
 the tester finds the phase of every group at the boundary.
 
 The sequencer never clocks a group while the scan enable seen by the flops is
-settling. After ``scan_en`` falls it keeps every group gate closed for 4 cycles,
-gives one capture pulse to all four groups together, and then keeps them closed
-until ``scan_en`` rises. After ``scan_en`` rises it keeps them closed for
+settling. ``scan_en`` is synchronized, and shifting stops only at the end of a
+round of four groups, so every group shifts the same number of times. A fall of
+``scan_en`` in a cycle in which ``scan_phase`` is high ends shifting with the
+round that this cycle begins. A fall later in a round may let one more round
+shift, so a tester that counts shifts drops ``scan_en`` in a ``scan_phase``
+cycle. After the last round the sequencer keeps every group gate closed for
+4 cycles, gives one capture pulse to all four groups together, and then keeps
+them closed until ``scan_en`` rises. ``scan_en`` must stay low until the
+capture pulse. After ``scan_en`` rises the sequencer keeps the gates closed for
 4 cycles, then starts shifting at group 0. ``scan_phase`` is also high in the
 cycle of the capture pulse.
 

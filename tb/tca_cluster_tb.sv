@@ -1,0 +1,1885 @@
+// Self-checking testbench of tca_cluster with a fabric model and a reference of every result.
+module tca_cluster_tb;
+
+  // CONSTANTS
+  localparam int TILES = 8;
+  localparam int ENTRIES = 16;
+  localparam int CHUNK_IDS = 6 * ENTRIES;
+  localparam int RESET_CYCLES = 16;
+  localparam int RESET_GRACE = 8;
+  localparam int SEED_DELAY = 8;
+  localparam int QUEUE_DEPTH = 128;
+
+  localparam logic [31:0] ID_VALUE = 32'h5443_4131;
+  localparam logic [31:0] SEED_RESET = 32'h9E37_79B9;
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_FFFF;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_SEED = 8'h01;
+  localparam logic [7:0] REG_CTRL = 8'h02;
+  localparam logic [7:0] REG_STATUS = 8'h03;
+  localparam logic [7:0] REG_BIST = 8'h04;
+  localparam logic [7:0] REG_BIST_ADDR = 8'h05;
+  localparam logic [7:0] REG_PROBES = 8'h08;
+  localparam logic [7:0] REG_BUSY = 8'h10;
+  localparam logic [7:0] REG_STALE = 8'h18;
+
+  localparam logic [1:0] KIND_EDGE = 2'd0;
+  localparam logic [1:0] KIND_WRITE = 2'd1;
+  localparam logic [1:0] KIND_READ = 2'd2;
+  localparam logic [1:0] KIND_RESERVED = 2'd3;
+
+  localparam logic [1:0] RESULT_COUNT = 2'd0;
+  localparam logic [1:0] RESULT_REGISTER = 2'd1;
+  localparam logic [1:0] RESULT_ERROR = 2'd2;
+
+  localparam logic [23:0] HASH_K [8] = '{
+    24'hA5C3E1, 24'h3C96F0, 24'hE1B24D, 24'h5F0A93,
+    24'hC6782B, 24'h1DE4B7, 24'h9B3D5C, 24'h72A9E6
+  };
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cmd_valid;
+  logic [63:0] cmd_data;
+  logic cmd_ready;
+  logic res_valid;
+  logic [63:0] res_data;
+  logic res_ready;
+  logic req_valid;
+  logic [63:0] req_data;
+  logic req_ready;
+  logic [TILES-1:0] rd_valid;
+  logic [127:0] rd_data [TILES];
+  logic [TILES-1:0] rd_ready;
+  logic test_mode;
+  logic scan_en;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+  logic scan_phase;
+
+  tca_cluster dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_data(cmd_data),
+    .cmd_ready(cmd_ready),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_ready(res_ready),
+    .req_valid(req_valid),
+    .req_data(req_data),
+    .req_ready(req_ready),
+    .rd0_valid(rd_valid[0]),
+    .rd0_data(rd_data[0]),
+    .rd0_ready(rd_ready[0]),
+    .rd1_valid(rd_valid[1]),
+    .rd1_data(rd_data[1]),
+    .rd1_ready(rd_ready[1]),
+    .rd2_valid(rd_valid[2]),
+    .rd2_data(rd_data[2]),
+    .rd2_ready(rd_ready[2]),
+    .rd3_valid(rd_valid[3]),
+    .rd3_data(rd_data[3]),
+    .rd3_ready(rd_ready[3]),
+    .rd4_valid(rd_valid[4]),
+    .rd4_data(rd_data[4]),
+    .rd4_ready(rd_ready[4]),
+    .rd5_valid(rd_valid[5]),
+    .rd5_data(rd_data[5]),
+    .rd5_ready(rd_ready[5]),
+    .rd6_valid(rd_valid[6]),
+    .rd6_data(rd_data[6]),
+    .rd6_ready(rd_ready[6]),
+    .rd7_valid(rd_valid[7]),
+    .rd7_data(rd_data[7]),
+    .rd7_ready(rd_ready[7]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_phase(scan_phase)
+  );
+
+  // TYPES
+  typedef struct {
+    logic [63:0] beat;
+    int serial;
+    bit reply;                    // reply given by the caller, else derived
+    logic [1:0] reply_kind;
+    logic [31:0] reply_value;
+    logic [31:0] reply_mask;
+  } command_t;
+
+  typedef struct {
+    int serial;
+    logic [1:0] kind;
+    logic [10:0] tag;
+    logic [31:0] value;
+    logic [31:0] mask;
+  } reply_t;
+
+  typedef struct {
+    logic [10:0] tag;
+    logic [23:0] a;
+    logic [23:0] b;
+    int length_a;
+    int length_b;
+    int count;
+    int epoch;
+    int serial;
+    longint sent;
+    longint accepted_by;          // latest cycle by which the tile has taken it
+  } edge_t;
+
+  typedef struct {
+    logic [3:0] tag;
+    logic [23:0] vertex;
+    int offset;
+    int count;
+    longint ready_cycle;
+  } request_t;
+
+  typedef struct {
+    logic [127:0] data;
+    bit stale;
+    bit pass_first;
+    bit pass_last;
+    int pass_ids;
+  } beat_t;
+
+  typedef struct {
+    longint cycle;
+    logic [31:0] value;
+  } seed_change_t;
+
+  // RUN STATE
+  string test_name;
+  real period_ns;
+  longint cycle = 0;
+  int errors = 0;
+  longint watchdog_cycles = 0;
+  bit streams_enabled = 1'b0;
+
+  // STREAM SETTINGS
+  int cmd_stall_pct = 0;
+  int res_stall_pct = 0;
+  int req_stall_pct = 0;
+  int rd_stall_pct = 0;
+  int latency_min = 0;
+  int latency_max = 0;
+  bit hold_results = 1'b0;
+  bit junk_fields = 1'b0;
+
+  // COMMAND STREAM
+  command_t command_queue [$];
+  bit command_transfer = 1'b0;
+  int next_serial = 0;
+  logic [10:0] next_tag = '0;
+  longint command_handshakes = 0;
+  int blocked_cycles = 0;
+
+  // RESULT STREAM
+  reply_t reply_expect [$];
+  logic [31:0] reply_log [int];
+  bit reply_arrived [int];
+  bit result_transfer = 1'b0;
+  bit result_waiting = 1'b0;
+  logic [63:0] result_beat = '0;
+  edge_t edge_expect [TILES][$];
+  int edges_done = 0;
+  int edge_chunks [int];
+  bit edge_arrived [int];
+
+  // REQUEST STREAM AND FABRIC
+  bit request_transfer = 1'b0;
+  bit request_waiting = 1'b0;
+  logic [63:0] request_beat = '0;
+  logic [3:0] next_request_tag [TILES];
+  request_t request_queue [TILES][$];
+  beat_t beat_queue [TILES][$];
+  bit rd_transfer [TILES];
+  int stale_inject [TILES];
+  logic [3:0] dropped_tags [TILES][$];
+  longint requests_seen [TILES];
+
+  // WORKLOAD MEASUREMENT
+  bit measure_vertex [logic [23:0]];
+  longint pass_start [TILES];
+  longint pass_cycles [TILES];
+  longint pass_ids [TILES];
+  bit in_pass [TILES];
+  longint pass_gaps [TILES];    // pass cycles with no beat on offer
+
+  // RESET OBSERVATION
+  bit in_reset = 1'b0;
+  int reset_low_cycles = 0;
+  int since_rise = 0;
+  int ready_rise_cycle = -1;
+
+  // TABLE AND COUNTER MODEL
+  int epoch = 0;
+  seed_change_t seed_history [$];
+  bit table_valid [TILES];
+  bit table_complete [TILES];
+  logic [23:0] table_vertex [TILES];
+  bit table_seed_known [TILES];
+  logic [31:0] table_seed [TILES];
+  int table_epoch [TILES];
+  longint probes_expected [TILES];
+  bit probes_known [TILES];
+  int stale_expected [TILES];
+  longint beats_since_clear [TILES];
+  bit used_since_clear [TILES];
+  longint counters_cleared = 0;
+
+  // NEIGHBOUR LISTS
+  logic [23:0] id_store [$];
+  int list_base [logic [23:0]];
+  int list_length [logic [23:0]];
+  bit id_used [logic [23:0]];
+  logic [23:0] universe [$];
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
+    if (errors >= 4) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void expect_equal(string what, longint actual, longint expected);
+    if (actual != expected) begin
+      fail($sformatf("%s is 0x%0h, expected 0x%0h", what, actual, expected));
+    end
+  endfunction
+
+  // HASH
+  function automatic logic [23:0] rotate_left(logic [23:0] value, int amount);
+    if (amount == 0) begin
+      return value;
+    end
+    return (value << amount) | (value >> (24 - amount));
+  endfunction
+
+  function automatic logic [7:0] hash(logic [23:0] id, logic [31:0] seed);
+    logic [7:0] result;
+    for (int j = 0; j < 8; j++) begin
+      result[j] = ^(id & (HASH_K[j] ^ rotate_left(seed[23:0], 3 * j)));
+    end
+    return result;
+  endfunction
+
+  function automatic int hash_place(logic [23:0] id, logic [31:0] seed);
+    logic [7:0] h;
+    int slot;
+    h = hash(id, seed);
+    slot = (int'(h[7:3]) * ENTRIES) >> 5;
+    return int'(h[2:0]) * ENTRIES + slot;
+  endfunction
+
+  // LIST STORE
+  function automatic logic [23:0] fresh_id();
+    logic [23:0] id;
+    do begin
+      id = 24'($urandom());
+    end while (id == '0 || id_used.exists(id));
+    id_used[id] = 1'b1;
+    return id;
+  endfunction
+
+  function automatic void make_universe(int size);
+    universe.delete();
+    for (int i = 0; i < size; i++) begin
+      universe.push_back(fresh_id());
+    end
+  endfunction
+
+  function automatic int list_size(logic [23:0] vertex);
+    if (!list_length.exists(vertex)) begin
+      return 0;
+    end
+    return list_length[vertex];
+  endfunction
+
+  function automatic logic [23:0] list_id(logic [23:0] vertex, int index);
+    return id_store[list_base[vertex] + index];
+  endfunction
+
+  function automatic void set_list(logic [23:0] vertex, logic [23:0] ids [$]);
+    list_base[vertex] = id_store.size();
+    list_length[vertex] = ids.size();
+    foreach (ids[i]) begin
+      id_store.push_back(ids[i]);
+    end
+  endfunction
+
+  // Random neighbours drawn from the universe, so that lists overlap.
+  function automatic logic [23:0] random_vertex(int length);
+    logic [23:0] vertex;
+    logic [23:0] ids [$];
+    int order [$];
+    int pick;
+    int swap;
+    vertex = fresh_id();
+    for (int i = 0; i < universe.size(); i++) begin
+      order.push_back(i);
+    end
+    for (int i = 0; i < length && i < order.size(); i++) begin
+      pick = $urandom_range(order.size() - 1, i);
+      swap = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+      ids.push_back(universe[order[i]]);
+    end
+    set_list(vertex, ids);
+    return vertex;
+  endfunction
+
+  // Neighbours whose bank and slot are distinct under every given seed, so
+  // that no insert can meet a full window whatever the arbitration order.
+  function automatic logic [23:0] spread_vertex(int length, logic [31:0] seeds [$]);
+    logic [23:0] vertex;
+    logic [23:0] ids [$];
+    bit taken [int];
+    bit picked [logic [23:0]];
+    logic [23:0] id;
+    bit clash;
+    int tries;
+    vertex = fresh_id();
+    tries = 0;
+    while (ids.size() < length && tries < 200000) begin
+      tries++;
+      id = universe[$urandom_range(universe.size() - 1, 0)];
+      clash = picked.exists(id);
+      foreach (seeds[s]) begin
+        if (taken.exists(s * 1024 + hash_place(id, seeds[s]))) begin
+          clash = 1'b1;
+        end
+      end
+      if (!clash) begin
+        picked[id] = 1'b1;
+        foreach (seeds[s]) begin
+          taken[s * 1024 + hash_place(id, seeds[s])] = 1'b1;
+        end
+        ids.push_back(id);
+      end
+    end
+    if (ids.size() < length) begin
+      fail("could not build a spread list");
+    end
+    set_list(vertex, ids);
+    return vertex;
+  endfunction
+
+  // Every neighbour hashes to one bank and slot, which forces spills.
+  function automatic logic [23:0] crowded_vertex(int length, logic [31:0] seed);
+    logic [23:0] vertex;
+    logic [23:0] ids [$];
+    logic [23:0] id;
+    int place;
+    vertex = fresh_id();
+    place = -1;
+    while (ids.size() < length) begin
+      id = fresh_id();
+      if (place < 0) begin
+        place = hash_place(id, seed);
+      end
+      if (hash_place(id, seed) == place) begin
+        ids.push_back(id);
+      end
+    end
+    set_list(vertex, ids);
+    return vertex;
+  endfunction
+
+  // Four neighbours share each home slot 0, 4 and 8 of every bank, so every
+  // window is filled exactly and any misplaced insert must spill.
+  function automatic logic [23:0] tight_vertex(logic [31:0] seed);
+    logic [23:0] vertex;
+    logic [23:0] ids [$];
+    int group_size [int];
+    logic [23:0] id;
+    int place;
+    vertex = fresh_id();
+    while (ids.size() < 3 * 4 * 8) begin
+      id = fresh_id();
+      place = hash_place(id, seed);
+      if (place % ENTRIES < 12 && place % 4 == 0 && (!group_size.exists(place) || group_size[place] < 4)) begin
+        group_size[place] = group_size.exists(place) ? group_size[place] + 1 : 1;
+        ids.push_back(id);
+      end
+    end
+    ids.shuffle();
+    set_list(vertex, ids);
+    return vertex;
+  endfunction
+
+  function automatic int intersection(logic [23:0] a, logic [23:0] b);
+    bit member [logic [23:0]];
+    int count;
+    count = 0;
+    for (int i = 0; i < list_size(a); i++) begin
+      member[list_id(a, i)] = 1'b1;
+    end
+    for (int i = 0; i < list_size(b); i++) begin
+      if (member.exists(list_id(b, i))) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // SEED HISTORY
+  function automatic logic [31:0] seed_at(longint at);
+    logic [31:0] value;
+    value = seed_history[0].value;
+    foreach (seed_history[i]) begin
+      if (seed_history[i].cycle <= at) begin
+        value = seed_history[i].value;
+      end
+    end
+    return value;
+  endfunction
+
+  // A tile takes an edge no earlier than its handshake and no later than its
+  // first request, and a write reaches it within SEED_DELAY cycles.
+  function automatic bit seed_certain(edge_t item, longint result_cycle);
+    longint latest;
+    latest = (item.accepted_by < result_cycle) ? item.accepted_by : result_cycle;
+    foreach (seed_history[i]) begin
+      if (i > 0 && seed_history[i].cycle > item.sent - SEED_DELAY - 1 && seed_history[i].cycle <= latest) begin
+        if (seed_history[i].value != seed_history[i - 1].value) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // MODEL RESET
+  function automatic void flush_model();
+    command_queue.delete();
+    reply_expect.delete();
+    command_transfer = 1'b0;
+    result_transfer = 1'b0;
+    result_waiting = 1'b0;
+    request_transfer = 1'b0;
+    request_waiting = 1'b0;
+    epoch++;
+    seed_history.delete();
+    seed_history.push_back('{cycle: cycle, value: SEED_RESET});
+    counters_cleared = cycle;
+    for (int t = 0; t < TILES; t++) begin
+      dropped_tags[t].delete();
+      foreach (request_queue[t][i]) begin
+        dropped_tags[t].push_back(request_queue[t][i].tag);
+      end
+      edge_expect[t].delete();
+      request_queue[t].delete();
+      beat_queue[t].delete();
+      rd_transfer[t] = 1'b0;
+      stale_inject[t] = 0;
+      next_request_tag[t] = '0;
+      requests_seen[t] = 0;
+      table_valid[t] = 1'b0;
+      table_complete[t] = 1'b0;
+      probes_expected[t] = 0;
+      probes_known[t] = 1'b1;
+      stale_expected[t] = 0;
+      beats_since_clear[t] = 0;
+      used_since_clear[t] = 1'b0;
+    end
+  endfunction
+
+  // COMMAND ACCEPTANCE
+  function automatic bit register_readable(logic [7:0] address);
+    return address <= REG_BIST_ADDR || (address >= REG_PROBES && address < REG_STALE + TILES);
+  endfunction
+
+  function automatic bit register_writable(logic [7:0] address);
+    return address == REG_SEED || address == REG_CTRL;
+  endfunction
+
+  function automatic void accept_command(command_t item);
+    logic [1:0] kind;
+    logic [10:0] tag;
+    logic [7:0] address;
+    logic [31:0] data;
+    int tile;
+    edge_t record;
+    kind = item.beat[63:62];
+    tag = item.beat[58:48];
+    address = item.beat[47:40];
+    data = item.beat[31:0];
+    command_handshakes++;
+
+    case (kind)
+      KIND_EDGE: begin
+        tile = int'(item.beat[61:59]);
+        record.tag = tag;
+        record.a = item.beat[47:24];
+        record.b = item.beat[23:0];
+        record.length_a = list_size(record.a);
+        record.length_b = list_size(record.b);
+        record.count = intersection(record.a, record.b);
+        record.epoch = epoch;
+        record.serial = item.serial;
+        record.sent = cycle;
+        record.accepted_by = 64'h7FFF_FFFF_FFFF_FFFF;
+        edge_expect[tile].push_back(record);
+        used_since_clear[tile] = 1'b1;
+      end
+      KIND_WRITE: begin
+        if (!register_writable(address)) begin
+          reply_expect.push_back('{serial: item.serial, kind: RESULT_ERROR, tag: tag, value: 32'd2, mask: '1});
+        end
+        else begin
+          if (address == REG_SEED) begin
+            seed_history.push_back('{cycle: cycle, value: data});
+          end
+          if (address == REG_CTRL && data[1]) begin
+            epoch++;
+          end
+          if (address == REG_CTRL && data[2]) begin
+            counters_cleared = cycle;
+            for (int t = 0; t < TILES; t++) begin
+              probes_expected[t] = 0;
+              probes_known[t] = (edge_expect[t].size() == 0);
+              stale_expected[t] = 0;
+              beats_since_clear[t] = 0;
+              used_since_clear[t] = (edge_expect[t].size() != 0);
+            end
+          end
+          if (item.reply) begin
+            reply_expect.push_back('{serial: item.serial, kind: item.reply_kind, tag: tag, value: item.reply_value, mask: item.reply_mask});
+          end
+        end
+      end
+      KIND_READ: begin
+        if (!register_readable(address)) begin
+          reply_expect.push_back('{serial: item.serial, kind: RESULT_ERROR, tag: tag, value: 32'd2, mask: '1});
+        end
+        else begin
+          reply_expect.push_back('{serial: item.serial, kind: RESULT_REGISTER, tag: tag, value: item.reply_value, mask: item.reply_mask});
+        end
+      end
+      default: begin
+        reply_expect.push_back('{serial: item.serial, kind: RESULT_ERROR, tag: tag, value: 32'd1, mask: '1});
+      end
+    endcase
+  endfunction
+
+  // RESULT CHECKING
+  function automatic void check_edge(int tile, logic [63:0] beat);
+    edge_t item;
+    int chunks;
+    int count;
+    int least;
+    bit known;
+    bit endpoint;
+    bit may_reuse;
+    bit must_reuse;
+    logic [31:0] seed;
+    logic [23:0] probed;
+
+    if (edge_expect[tile].size() == 0) begin
+      fail($sformatf("count result for tile %0d with no edge outstanding (0x%016h)", tile, beat));
+      return;
+    end
+    item = edge_expect[tile].pop_front();
+    chunks = int'(beat[47:32]);
+    count = int'(beat[31:0]);
+    edges_done++;
+    edge_chunks[item.serial] = chunks;
+    edge_arrived[item.serial] = 1'b1;
+
+    if (beat[58:48] != item.tag) begin
+      fail($sformatf("tile %0d result tag 0x%0h, expected 0x%0h (results out of order)", tile, beat[58:48], item.tag));
+    end
+    if (count != item.count) begin
+      fail($sformatf("tile %0d edge tag 0x%0h count %0d, expected %0d", tile, item.tag, count, item.count));
+    end
+
+    known = seed_certain(item, cycle);
+    seed = seed_at(item.sent);
+    endpoint = table_valid[tile] && table_epoch[tile] == item.epoch && (item.a == table_vertex[tile] || item.b == table_vertex[tile]);
+    may_reuse = endpoint && table_complete[tile] && (!known || !table_seed_known[tile] || seed == table_seed[tile]);
+    must_reuse = endpoint && table_complete[tile] && known && table_seed_known[tile] && seed == table_seed[tile];
+
+    if (chunks == 0) begin
+      if (!may_reuse) begin
+        fail($sformatf("tile %0d edge tag 0x%0h reused a table it may not use", tile, item.tag));
+      end
+      probed = (item.a == table_vertex[tile]) ? item.b : item.a;
+      probes_expected[tile] += list_size(probed);
+    end
+    else begin
+      if (must_reuse) begin
+        fail($sformatf("tile %0d edge tag 0x%0h built %0d chunks where the table should be reused", tile, item.tag, chunks));
+      end
+      least = (item.length_a + CHUNK_IDS - 1) / CHUNK_IDS;
+      least = (least < 1) ? 1 : least;
+      if (chunks < least) begin
+        fail($sformatf("tile %0d edge tag 0x%0h chunk count %0d below %0d for %0d IDs", tile, item.tag, chunks, least, item.length_a));
+      end
+      table_valid[tile] = 1'b1;
+      table_complete[tile] = (chunks == 1);
+      table_vertex[tile] = item.a;
+      table_seed_known[tile] = known;
+      table_seed[tile] = seed;
+      table_epoch[tile] = item.epoch;
+      probes_expected[tile] += longint'(chunks) * item.length_b;
+      if (item.length_a == 0) begin
+        probes_known[tile] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void check_result(logic [63:0] beat);
+    reply_t item;
+    logic [1:0] kind;
+    kind = beat[63:62];
+    if (kind == RESULT_COUNT) begin
+      check_edge(int'(beat[61:59]), beat);
+      return;
+    end
+    if (kind != RESULT_REGISTER && kind != RESULT_ERROR) begin
+      fail($sformatf("result of kind 3 (0x%016h)", beat));
+      return;
+    end
+    if (reply_expect.size() == 0) begin
+      fail($sformatf("register or error result with none outstanding (0x%016h)", beat));
+      return;
+    end
+    item = reply_expect.pop_front();
+    reply_log[item.serial] = beat[31:0];
+    reply_arrived[item.serial] = 1'b1;
+    if (kind != item.kind || beat[58:48] != item.tag) begin
+      fail($sformatf("reply kind %0d tag 0x%0h, expected kind %0d tag 0x%0h (0x%016h)", kind, beat[58:48], item.kind, item.tag, beat));
+      return;
+    end
+    if (beat[61:59] != 3'd0 || beat[47:32] != 16'd0) begin
+      fail($sformatf("reply with nonzero tile or chunk field (0x%016h)", beat));
+    end
+    if ((beat[31:0] & item.mask) != (item.value & item.mask)) begin
+      fail($sformatf("reply tag 0x%0h value 0x%08h, expected 0x%08h under mask 0x%08h", item.tag, beat[31:0], item.value, item.mask));
+    end
+  endfunction
+
+  // REQUEST CHECKING
+  function automatic void accept_request(logic [63:0] beat);
+    request_t item;
+    int tile;
+    bit known;
+    tile = int'(beat[63:61]);
+    item.tag = beat[60:57];
+    item.count = int'(beat[56:48]);
+    item.offset = int'(beat[47:24]);
+    item.vertex = beat[23:0];
+    item.ready_cycle = cycle + $urandom_range(latency_max, latency_min);
+    requests_seen[tile]++;
+
+    if (item.tag != next_request_tag[tile]) begin
+      fail($sformatf("tile %0d request tag %0d, expected %0d", tile, item.tag, next_request_tag[tile]));
+    end
+    next_request_tag[tile] = item.tag + 4'd1;
+    if (item.count == 0) begin
+      fail($sformatf("tile %0d request for zero IDs", tile));
+    end
+    known = 1'b0;
+    foreach (edge_expect[tile][i]) begin
+      if (edge_expect[tile][i].a == item.vertex || edge_expect[tile][i].b == item.vertex) begin
+        known = 1'b1;
+      end
+    end
+    if (!known) begin
+      fail($sformatf("tile %0d request for vertex 0x%06h of no outstanding edge", tile, item.vertex));
+    end
+    if (edge_expect[tile].size() > 0 && edge_expect[tile][0].accepted_by > cycle) begin
+      edge_expect[tile][0].accepted_by = cycle;
+    end
+    request_queue[tile].push_back(item);
+  endfunction
+
+  // FABRIC RESPONSES
+  function automatic logic [31:0] field(logic [23:0] id, bit valid, bit last, bit final_beat, logic [3:0] tag);
+    return {tag, 1'b0, final_beat, last, valid, id};
+  endfunction
+
+  // Only the request at the head of a tile's queue is turned into beats, and
+  // it is popped when its last beat transfers.
+  function automatic void queue_response(int tile, request_t item);
+    int length;
+    int total;
+    int beats;
+    int index;
+    bit end_of_list;
+    bit valid;
+    logic [23:0] id;
+    beat_t beat;
+    length = list_size(item.vertex);
+    total = (item.offset >= length) ? 0 : ((item.count < length - item.offset) ? item.count : length - item.offset);
+    end_of_list = (item.offset + item.count >= length);
+    beats = (total == 0) ? 1 : (total + 3) / 4;
+    for (int i = 0; i < beats; i++) begin
+      for (int f = 0; f < 4; f++) begin
+        index = 4 * i + f;
+        valid = index < total;
+        id = valid ? list_id(item.vertex, item.offset + index) : (junk_fields ? 24'($urandom()) : 24'd0);
+        beat.data[32 * f +: 32] = field(id, valid, i == beats - 1, i == beats - 1 && end_of_list, item.tag);
+      end
+      beat.stale = 1'b0;
+      beat.pass_first = measure_vertex.exists(item.vertex) && item.offset == 0 && i == 0;
+      beat.pass_last = measure_vertex.exists(item.vertex) && i == beats - 1 && total > 0 && item.offset + total == length;
+      beat.pass_ids = length;
+      beat_queue[tile].push_back(beat);
+    end
+  endfunction
+
+  // Stale tags sit half the tag space away from every live request.
+  function automatic beat_t stale_beat(int tile);
+    beat_t beat;
+    logic [3:0] tag;
+    if (dropped_tags[tile].size() > 0 && requests_seen[tile] == 0) begin
+      tag = dropped_tags[tile].pop_front();
+    end
+    else begin
+      tag = next_request_tag[tile] + 4'd8;
+    end
+    for (int f = 0; f < 4; f++) begin
+      beat.data[32 * f +: 32] = field(24'($urandom()), 1'b1, 1'b1, 1'b0, tag);
+    end
+    beat.stale = 1'b1;
+    beat.pass_first = 1'b0;
+    beat.pass_last = 1'b0;
+    beat.pass_ids = 0;
+    return beat;
+  endfunction
+
+  function automatic bit stall(int percent);
+    return $urandom_range(99, 0) < percent;
+  endfunction
+
+  // STREAM STEP
+  // Every stream is driven and sampled at the falling edge, where the
+  // registered outputs of the cluster are stable; a handshake found here
+  // takes place at the next rising edge and is processed one step later.
+  task automatic step_streams();
+    beat_t beat;
+
+    if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        reset_low_cycles = 0;
+        flush_model();
+        cmd_valid = 1'b0;
+        rd_valid = '0;
+      end
+      reset_low_cycles++;
+      since_rise = 0;
+      ready_rise_cycle = -1;
+      if (reset_low_cycles > RESET_GRACE && (cmd_ready || req_valid || res_valid || rd_ready != '0)) begin
+        fail($sformatf("ready or valid high in reset: cmd_ready %b req_valid %b res_valid %b rd_ready %b", cmd_ready, req_valid, res_valid, rd_ready));
+      end
+    end
+    else if (in_reset) begin
+      since_rise++;
+      if (since_rise <= 2 && (cmd_ready || req_valid || res_valid || rd_ready != '0)) begin
+        fail($sformatf("ready or valid high %0d cycles after reset release", since_rise));
+      end
+      if (cmd_ready && ready_rise_cycle < 0) begin
+        ready_rise_cycle = since_rise;
+      end
+      if (since_rise > 10) begin
+        in_reset = 1'b0;
+        if (ready_rise_cycle < 0) begin
+          fail("cmd_ready not high within 10 cycles of reset release");
+        end
+      end
+    end
+
+    if (!streams_enabled) begin
+      return;
+    end
+
+    // Outputs held until they transfer
+    if (!in_reset && result_waiting && (!res_valid || res_data != result_beat)) begin
+      fail($sformatf("res_valid or res_data changed before the transfer (0x%016h to 0x%016h)", result_beat, res_data));
+    end
+    if (!in_reset && request_waiting && (!req_valid || req_data != request_beat)) begin
+      fail($sformatf("req_valid or req_data changed before the transfer (0x%016h to 0x%016h)", request_beat, req_data));
+    end
+
+    // Handshakes of the last rising edge
+    if (command_transfer) begin
+      accept_command(command_queue.pop_front());
+      cmd_valid = 1'b0;
+    end
+    if (result_transfer) begin
+      check_result(result_beat);
+    end
+    if (request_transfer) begin
+      accept_request(request_beat);
+    end
+    for (int t = 0; t < TILES; t++) begin
+      if (rd_transfer[t]) begin
+        rd_valid[t] = 1'b0;
+        beat = beat_queue[t].pop_front();
+        if (beat.stale) begin
+          stale_expected[t]++;
+        end
+        else begin
+          beats_since_clear[t]++;
+          if (beat.data[25]) begin
+            void'(request_queue[t].pop_front());
+          end
+        end
+        if (beat.pass_first) begin
+          pass_start[t] = cycle;
+          in_pass[t] = 1'b1;
+        end
+        if (beat.pass_last) begin
+          pass_cycles[t] += cycle - pass_start[t] + 1;
+          pass_ids[t] += beat.pass_ids;
+          in_pass[t] = 1'b0;
+        end
+      end
+    end
+
+    // Command source
+    if (!cmd_valid && command_queue.size() > 0 && !stall(cmd_stall_pct)) begin
+      cmd_valid = 1'b1;
+    end
+    cmd_data = (command_queue.size() > 0) ? command_queue[0].beat : 64'd0;
+    if (cmd_valid && command_queue.size() == 0) begin
+      cmd_valid = 1'b0;
+    end
+    blocked_cycles = (cmd_valid && !cmd_ready) ? blocked_cycles + 1 : 0;
+
+    // Result and request sinks
+    res_ready = !hold_results && !stall(res_stall_pct);
+    req_ready = !stall(req_stall_pct);
+
+    // Read stream sources
+    for (int t = 0; t < TILES; t++) begin
+      if (!rd_valid[t]) begin
+        if (beat_queue[t].size() == 0 && stale_inject[t] > 0 && request_queue[t].size() < 4) begin
+          beat_queue[t].push_back(stale_beat(t));
+          stale_inject[t]--;
+        end
+        if (beat_queue[t].size() == 0 && request_queue[t].size() > 0) begin
+          if (request_queue[t][0].ready_cycle <= cycle) begin
+            queue_response(t, request_queue[t][0]);
+          end
+        end
+        if (beat_queue[t].size() > 0 && !stall(rd_stall_pct)) begin
+          rd_valid[t] = 1'b1;
+        end
+      end
+      rd_data[t] = (beat_queue[t].size() > 0) ? beat_queue[t][0].data : 128'd0;
+    end
+
+    for (int t = 0; t < TILES; t++) begin
+      if (in_pass[t] && !rd_valid[t]) begin
+        pass_gaps[t]++;
+      end
+    end
+
+    // Handshakes at the next rising edge
+    command_transfer = cmd_valid && cmd_ready && rst_n;
+    result_transfer = res_valid && res_ready && rst_n;
+    result_waiting = res_valid && !res_ready && rst_n;
+    result_beat = res_data;
+    request_transfer = req_valid && req_ready && rst_n;
+    request_waiting = req_valid && !req_ready && rst_n;
+    request_beat = req_data;
+    for (int t = 0; t < TILES; t++) begin
+      rd_transfer[t] = rd_valid[t] && rd_ready[t] && rst_n;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(negedge clk) begin
+    step_streams();
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      fail("watchdog expired");
+      $display("BENCH FAIL %s: watchdog", test_name);
+      $finish;
+    end
+  end
+
+  // COMMAND HELPERS
+  function automatic logic [10:0] take_tag();
+    next_tag = next_tag + 11'd1;
+    return next_tag;
+  endfunction
+
+  function automatic int push_command(logic [63:0] beat, bit reply, logic [1:0] reply_kind, logic [31:0] reply_value, logic [31:0] reply_mask);
+    command_t item;
+    item.beat = beat;
+    item.serial = next_serial++;
+    item.reply = reply;
+    item.reply_kind = reply_kind;
+    item.reply_value = reply_value;
+    item.reply_mask = reply_mask;
+    command_queue.push_back(item);
+    return item.serial;
+  endfunction
+
+  function automatic int send_edge(int tile, logic [23:0] a, logic [23:0] b);
+    return push_command({KIND_EDGE, 3'(tile), take_tag(), a, b}, 1'b0, 2'd0, 32'd0, 32'd0);
+  endfunction
+
+  function automatic void write_register(logic [7:0] address, logic [31:0] value);
+    void'(push_command({KIND_WRITE, 3'd0, take_tag(), address, 8'd0, value}, 1'b0, 2'd0, 32'd0, 32'd0));
+  endfunction
+
+  function automatic int write_expect_error(logic [7:0] address, logic [31:0] value, logic [31:0] code);
+    return push_command({KIND_WRITE, 3'd0, take_tag(), address, 8'd0, value}, 1'b1, RESULT_ERROR, code, '1);
+  endfunction
+
+  function automatic int read_register(logic [7:0] address, logic [31:0] expected, logic [31:0] mask);
+    return push_command({KIND_READ, 3'd0, take_tag(), address, 8'd0, 32'd0}, 1'b1, RESULT_REGISTER, expected, mask);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_reply(int serial, output logic [31:0] value);
+    while (!reply_arrived.exists(serial)) begin
+      @(negedge clk);
+    end
+    value = reply_log[serial];
+  endtask
+
+  task automatic read_value(logic [7:0] address, output logic [31:0] value);
+    int serial;
+    serial = read_register(address, 32'd0, 32'd0);
+    wait_reply(serial, value);
+  endtask
+
+  task automatic wait_edge(int serial);
+    while (!edge_arrived.exists(serial)) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_idle();
+    bit busy;
+    do begin
+      @(negedge clk);
+      busy = command_queue.size() > 0 || reply_expect.size() > 0 || cmd_valid;
+      for (int t = 0; t < TILES; t++) begin
+        busy = busy || edge_expect[t].size() > 0 || beat_queue[t].size() > 0 || stale_inject[t] > 0;
+      end
+    end while (busy);
+    wait_cycles(24);
+  endtask
+
+  task automatic pulse_reset(int low_cycles);
+    real offset;
+    @(negedge clk);
+    offset = period_ns * (($urandom_range(1, 0) == 1) ? 0.55 + 0.4 * ($urandom_range(100, 0) / 100.0) : 0.05 + 0.4 * ($urandom_range(100, 0) / 100.0));
+    #(offset);
+    rst_n = 1'b0;
+    #(period_ns * low_cycles);
+    rst_n = 1'b1;
+  endtask
+
+  // COUNTER CHECK
+  // PROBES and STALE are exact once the cluster is idle. BUSY lies between the
+  // real read beats that the tile took and the cycles since the last clear.
+  task automatic check_counters();
+    logic [31:0] value;
+    wait_idle();
+    for (int t = 0; t < TILES; t++) begin
+      if (probes_known[t]) begin
+        void'(read_register(REG_PROBES + 8'(t), 32'(probes_expected[t]), '1));
+      end
+      void'(read_register(REG_STALE + 8'(t), 32'(stale_expected[t]), '1));
+      if (!used_since_clear[t]) begin
+        void'(read_register(REG_BUSY + 8'(t), 32'd0, '1));
+      end
+      else begin
+        read_value(REG_BUSY + 8'(t), value);
+        if (value < beats_since_clear[t] || value > cycle - counters_cleared) begin
+          fail($sformatf("tile %0d BUSY %0d outside %0d to %0d", t, value, beats_since_clear[t], cycle - counters_cleared));
+        end
+      end
+    end
+    wait_idle();
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic random_edges(logic [23:0] vertices [$], int count, int tile_mask);
+    logic [23:0] a;
+    logic [23:0] b;
+    logic [23:0] swap;
+    int tile;
+    for (int i = 0; i < count; i++) begin
+      do begin
+        tile = $urandom_range(TILES - 1, 0);
+      end while (!tile_mask[tile]);
+      a = vertices[$urandom_range(vertices.size() - 1, 0)];
+      do begin
+        b = vertices[$urandom_range(vertices.size() - 1, 0)];
+      end while (b == a);
+      if (list_size(b) > list_size(a) && !stall(20)) begin
+        swap = a;
+        a = b;
+        b = swap;
+      end
+      void'(send_edge(tile, a, b));
+    end
+  endtask
+
+  function automatic void random_graph(output logic [23:0] vertices [$], input int count, input int longest);
+    vertices.delete();
+    for (int i = 0; i < count; i++) begin
+      vertices.push_back(random_vertex($urandom_range(longest, 0)));
+    end
+  endfunction
+
+  task automatic every_tile_edges(int per_tile);
+    logic [23:0] vertices [$];
+    random_graph(vertices, 12, 80);
+    for (int t = 0; t < TILES; t++) begin
+      for (int i = 0; i < per_tile; i++) begin
+        void'(send_edge(t, vertices[(t + i) % 12], vertices[(t + i + 5) % 12]));
+      end
+    end
+  endtask
+
+  // RUN WORKLOAD
+  task automatic run_workload();
+    logic [23:0] a;
+    logic [23:0] b;
+    longint lowest;
+    longint rate;
+    make_universe(8192);
+    for (int round = 0; round < 2; round++) begin
+      for (int t = 0; t < TILES; t++) begin
+        a = random_vertex(48);
+        b = random_vertex(2048);
+        measure_vertex[b] = 1'b1;
+        void'(send_edge(t, a, b));
+      end
+    end
+    wait_idle();
+    check_counters();
+
+    lowest = -1;
+    for (int t = 0; t < TILES; t++) begin
+      if (pass_cycles[t] == 0) begin
+        fail($sformatf("tile %0d completed no probe pass", t));
+        continue;
+      end
+      rate = pass_ids[t] * 1000 / pass_cycles[t];
+      $display("tile %0d probe IDs %0d in %0d pass cycles, %0d per 1000 cycles, %0d cycles with no beat on offer", t, pass_ids[t], pass_cycles[t], rate, pass_gaps[t]);
+      if (lowest < 0 || rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    $display("FIGURE tile_probes_per_kcycle %0d", lowest);
+  endtask
+
+  // RUN RESET
+  task automatic check_after_reset();
+    void'(read_register(REG_STATUS, STATUS_IDLE, '1));
+    void'(read_register(REG_SEED, SEED_RESET, '1));
+    void'(read_register(REG_BIST, 32'd0, '1));
+    for (int t = 0; t < TILES; t++) begin
+      void'(read_register(REG_PROBES + 8'(t), 32'd0, '1));
+      void'(read_register(REG_BUSY + 8'(t), 32'd0, '1));
+    end
+  endtask
+
+  task automatic run_reset();
+    logic [23:0] vertices [$];
+    make_universe(1024);
+    random_graph(vertices, 32, 160);
+    cmd_stall_pct = 20;
+    res_stall_pct = 20;
+    req_stall_pct = 20;
+    rd_stall_pct = 20;
+    latency_max = 12;
+
+    for (int round = 0; round < 4; round++) begin
+      write_register(REG_SEED, $urandom());
+      random_edges(vertices, 48, 8'hFF);
+      wait_cycles($urandom_range(700, 150));
+
+      // Reset in mid-traffic, then the first access
+      fork
+        pulse_reset(RESET_CYCLES);
+      join_none
+      while (!in_reset) begin
+        @(negedge clk);
+      end
+      wait_cycles(2);
+      check_after_reset();
+      if (round == 3) begin
+        for (int t = 0; t < TILES; t++) begin
+          stale_inject[t] = 2 + t;
+        end
+      end
+      while (rst_n) begin
+        @(negedge clk);
+      end
+      while (!rst_n) begin
+        @(negedge clk);
+      end
+      while (in_reset) begin
+        @(negedge clk);
+      end
+      $display("reset round %0d: cmd_ready high %0d cycles after release", round, ready_rise_cycle);
+      wait_idle();
+
+      // Stale beats, before traffic and among it
+      if (round == 3) begin
+        for (int t = 0; t < TILES; t++) begin
+          void'(read_register(REG_STALE + 8'(t), 32'(2 + t), '1));
+        end
+        wait_idle();
+        for (int t = 0; t < TILES; t++) begin
+          stale_inject[t] = 3;
+        end
+      end
+      every_tile_edges(3);
+      check_counters();
+    end
+  endtask
+
+  // RUN BACKPRESSURE
+  task automatic run_backpressure();
+    logic [23:0] vertices [$];
+    logic [23:0] ids [$];
+    logic [23:0] pile;
+    logic [23:0] partner;
+    make_universe(600);
+    random_graph(vertices, 40, 220);
+    vertices.push_back(fresh_id());
+    cmd_stall_pct = 35;
+    res_stall_pct = 45;
+    req_stall_pct = 45;
+    rd_stall_pct = 35;
+    latency_max = 24;
+    junk_fields = 1'b1;
+    pile = crowded_vertex(44, SEED_RESET);
+    for (int i = 0; i < list_size(pile); i += 2) begin
+      ids.push_back(list_id(pile, i));
+      ids.push_back(universe[$urandom_range(universe.size() - 1, 0)]);
+    end
+    partner = fresh_id();
+    set_list(partner, ids);
+    for (int round = 0; round < 6; round++) begin
+      random_edges(vertices, 25, 8'hFF);
+      void'(send_edge($urandom_range(TILES - 1, 0), pile, partner));
+      void'(read_register(REG_ID, ID_VALUE, '1));
+      if (round == 3) begin
+        write_register(REG_SEED, $urandom());
+      end
+      void'(read_register(REG_SEED, 32'd0, 32'd0));
+    end
+    wait_idle();
+    check_counters();
+  endtask
+
+  // RUN QUEUE_FULL
+  task automatic run_queue_full();
+    logic [23:0] vertices [$];
+    int last_serial;
+    int accepted;
+    make_universe(256);
+    random_graph(vertices, 24, 12);
+    hold_results = 1'b1;
+    for (int i = 0; i < 100; i++) begin
+      void'(send_edge(1, vertices[i % 24], vertices[(i + 7) % 24]));
+    end
+    for (int i = 0; i < QUEUE_DEPTH + 32; i++) begin
+      void'(send_edge(5, vertices[(i + 3) % 24], vertices[(i + 11) % 24]));
+    end
+    void'(read_register(REG_ID, ID_VALUE, '1));
+    last_serial = send_edge(2, vertices[0], vertices[1]);
+
+    // The stream must stall on the full queue of tile 5
+    while (blocked_cycles < 400) begin
+      @(negedge clk);
+    end
+    accepted = edge_expect[5].size();
+    $display("tile 5 took %0d descriptors before cmd_ready stayed low", accepted);
+    if (edge_expect[1].size() != 100) begin
+      fail($sformatf("tile 1 holds %0d of 100 edges", edge_expect[1].size()));
+    end
+    if (accepted < QUEUE_DEPTH || accepted > QUEUE_DEPTH + 16) begin
+      fail($sformatf("tile 5 took %0d descriptors with its results held", accepted));
+    end
+    if (command_queue.size() != QUEUE_DEPTH + 32 - accepted + 2) begin
+      fail("commands behind the full queue went ahead");
+    end
+
+    hold_results = 1'b0;
+    res_stall_pct = 30;
+    wait_edge(last_serial);
+    wait_idle();
+    void'(read_register(REG_STATUS, STATUS_IDLE, '1));
+    check_counters();
+  endtask
+
+  // RUN REGISTERS
+  task automatic run_registers();
+    logic [23:0] vertices [$];
+    logic [23:0] long_list;
+    logic [23:0] short_list;
+    logic [31:0] value;
+    logic [31:0] later;
+    logic [31:0] seed;
+    int serial;
+
+    // Reset values, read back to back
+    void'(read_register(REG_ID, ID_VALUE, '1));
+    void'(read_register(REG_SEED, SEED_RESET, '1));
+    void'(read_register(REG_CTRL, 32'd0, '1));
+    void'(read_register(REG_STATUS, STATUS_IDLE, '1));
+    void'(read_register(REG_BIST, 32'd0, '1));
+    void'(read_register(REG_BIST_ADDR, 32'd0, '1));
+    for (int t = 0; t < TILES; t++) begin
+      void'(read_register(REG_PROBES + 8'(t), 32'd0, '1));
+      void'(read_register(REG_BUSY + 8'(t), 32'd0, '1));
+      void'(read_register(REG_STALE + 8'(t), 32'd0, '1));
+    end
+
+    // Unmapped and read-only addresses
+    void'(read_register(8'h06, 32'd0, '1));
+    void'(read_register(8'h07, 32'd0, '1));
+    void'(read_register(8'h20, 32'd0, '1));
+    void'(read_register(8'h9C, 32'd0, '1));
+    void'(read_register(8'hFF, 32'd0, '1));
+    void'(write_expect_error(REG_ID, 32'h1234_5678, 32'd2));
+    void'(write_expect_error(REG_STATUS, 32'hFFFF_FFFF, 32'd2));
+    void'(write_expect_error(REG_BIST, 32'hFFFF_FFFF, 32'd2));
+    void'(write_expect_error(REG_BIST_ADDR, 32'hFFFF_FFFF, 32'd2));
+    void'(write_expect_error(REG_PROBES + 8'd3, 32'h55, 32'd2));
+    void'(write_expect_error(REG_BUSY + 8'd4, 32'h66, 32'd2));
+    void'(write_expect_error(REG_STALE + 8'd7, 32'h77, 32'd2));
+    void'(write_expect_error(8'h06, 32'h1, 32'd2));
+    void'(write_expect_error(8'hC3, 32'h1, 32'd2));
+    void'(read_register(REG_ID, ID_VALUE, '1));
+    void'(read_register(REG_STATUS, STATUS_IDLE, '1));
+    void'(read_register(REG_PROBES + 8'd3, 32'd0, '1));
+
+    // Reserved kind, with junk in every other field
+    for (int i = 0; i < 3; i++) begin
+      void'(push_command({KIND_RESERVED, 3'($urandom()), take_tag(), 48'($urandom()) << 16 | 48'($urandom())}, 1'b0, 2'd0, 32'd0, 32'd0));
+    end
+
+    // Writes ordered against reads
+    seed = $urandom();
+    write_register(REG_SEED, seed);
+    void'(read_register(REG_SEED, seed, '1));
+    write_register(REG_SEED, ~seed);
+    void'(read_register(REG_SEED, ~seed, '1));
+    write_register(REG_CTRL, 32'd0);
+    void'(read_register(REG_CTRL, 32'd0, '1));
+    write_register(REG_SEED, SEED_RESET);
+    wait_idle();
+
+    // Counters
+    make_universe(512);
+    random_graph(vertices, 16, 120);
+    for (int t = 0; t < TILES; t++) begin
+      if (t != 6) begin
+        void'(send_edge(t, vertices[t], vertices[t + 8]));
+        void'(send_edge(t, vertices[t + 1], vertices[t + 3]));
+      end
+      stale_inject[t] = t + 1;
+    end
+    check_counters();
+    write_register(REG_CTRL, 32'd4);
+    for (int t = 0; t < TILES; t++) begin
+      void'(read_register(REG_PROBES + 8'(t), 32'd0, '1));
+      void'(read_register(REG_BUSY + 8'(t), 32'd0, '1));
+      void'(read_register(REG_STALE + 8'(t), 32'd0, '1));
+    end
+    wait_idle();
+
+    // Status of a busy tile and its queue
+    short_list = random_vertex(40);
+    for (int i = 0; i < 4; i++) begin
+      void'(send_edge(3, short_list, random_vertex(1500)));
+    end
+    wait_cycles(80);
+    void'(read_register(REG_STATUS, 32'h0000_F7F7, 32'h0001_FFFF));
+    read_value(REG_PROBES + 8'd3, value);
+    read_value(REG_PROBES + 8'd3, later);
+    if (later < value) begin
+      fail("PROBES of tile 3 went down while busy");
+    end
+    wait_idle();
+
+    // Several CTRL bits at once
+    write_register(REG_CTRL, 32'd6);
+    for (int t = 0; t < TILES; t++) begin
+      void'(read_register(REG_PROBES + 8'(t), 32'd0, '1));
+      void'(read_register(REG_BUSY + 8'(t), 32'd0, '1));
+    end
+    void'(send_edge(3, short_list, vertices[2]));
+    wait_idle();
+
+    // Chunk count field past eight bits
+    make_universe(32768);
+    long_list = random_vertex(26000);
+    short_list = random_vertex(8);
+    serial = send_edge(6, long_list, short_list);
+    wait_edge(serial);
+    $display("26000 IDs built in %0d chunks", edge_chunks[serial]);
+    if (edge_chunks[serial] > (26000 + CHUNK_IDS / 2 - 1) / (CHUNK_IDS / 2) + 1) begin
+      fail($sformatf("26000 random IDs took %0d chunks, chunks average under half of %0d IDs", edge_chunks[serial], CHUNK_IDS));
+    end
+    check_counters();
+  endtask
+
+  // RUN BIST
+  task automatic wait_bist(output logic [31:0] value);
+    do begin
+      wait_cycles(40);
+      read_value(REG_BIST, value);
+    end while (value[8]);
+  endtask
+
+  task automatic run_bist();
+    logic [23:0] vertices [$];
+    logic [31:0] value;
+    int serial;
+    tca_tb_fault_pkg::clear_faults();
+    make_universe(512);
+    random_graph(vertices, 12, 100);
+
+    // Start on an idle cluster
+    write_register(REG_CTRL, 32'd1);
+    void'(read_register(REG_STATUS, 32'h0001_FFFF, '1));
+    void'(read_register(REG_BIST, 32'h0000_0100, 32'h0000_03F0));
+    wait_bist(value);
+    expect_equal("BIST after a clean run", value, 32'h0000_000F);
+    void'(read_register(REG_BIST_ADDR, 32'd0, '1));
+    void'(read_register(REG_STATUS, STATUS_IDLE, '1));
+
+    // An edge waits for BIST, register commands do not
+    write_register(REG_CTRL, 32'd1);
+    void'(read_register(REG_BIST, 32'h0000_0100, 32'h0000_0300));
+    serial = send_edge(0, vertices[0], vertices[1]);
+    void'(read_register(REG_BIST, 32'h0000_000F, '1));
+    wait_edge(serial);
+    wait_idle();
+
+    // Start refused while a tile is busy
+    for (int i = 0; i < 4; i++) begin
+      void'(send_edge(2, vertices[i], random_vertex(1500)));
+    end
+    wait_cycles(60);
+    serial = write_expect_error(REG_CTRL, 32'd1, 32'd3);
+    void'(read_register(REG_BIST, 32'h0000_0200, 32'h0000_0300));
+    void'(read_register(REG_STATUS, 32'h0000_0000, 32'h0001_0000));
+    wait_idle();
+    write_register(REG_CTRL, 32'd1);
+    void'(read_register(REG_BIST, 32'h0000_0100, 32'h0000_0300));
+    wait_bist(value);
+    expect_equal("BIST after an accepted start", value, 32'h0000_000F);
+
+    // Queues still work after BIST wrote them
+    every_tile_edges(2);
+    check_counters();
+  endtask
+
+  // RUN BIST_FAULT
+  // March C- elements in order: up w0; up r0,w1; up r1,w0; down r0,w1;
+  // down r1,w0; up r0.
+  function automatic int march_first_failure(int column);
+    logic [63:0] memory [256];
+    logic [63:0] background;
+    int address;
+    bit up;
+    bit read_one;
+    for (int element = 0; element < 6; element++) begin
+      up = !(element == 3 || element == 4);
+      for (int step = 0; step < 256; step++) begin
+        address = up ? step : 255 - step;
+        if (element > 0) begin
+          read_one = (element == 2 || element == 4);
+          background = read_one ? '1 : '0;
+          if (((memory[address] & ~tca_tb_fault_pkg::stuck_zero[column][address]) | tca_tb_fault_pkg::stuck_one[column][address]) != background) begin
+            return address;
+          end
+        end
+        if (element < 5) begin
+          background = (element == 1 || element == 3) ? '1 : '0;
+          memory[address] = (background & ~tca_tb_fault_pkg::stuck_zero[column][address]) | tca_tb_fault_pkg::stuck_one[column][address];
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic run_bist_fault();
+    logic [31:0] value;
+    logic [31:0] expected_address;
+    logic [31:0] address_mask;
+    logic [3:0] failing;
+    int first;
+
+    // One or two stuck bits in every SRAM
+    tca_tb_fault_pkg::clear_faults();
+    tca_tb_fault_pkg::stuck_one[0][8'h37][5] = 1'b1;
+    tca_tb_fault_pkg::stuck_zero[1][8'h12][0] = 1'b1;
+    tca_tb_fault_pkg::stuck_one[1][8'hC4][63] = 1'b1;
+    tca_tb_fault_pkg::stuck_zero[2][8'h80][31] = 1'b1;
+    tca_tb_fault_pkg::stuck_zero[3][8'hFE][40] = 1'b1;
+    tca_tb_fault_pkg::stuck_zero[3][8'h05][7] = 1'b1;
+
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        tca_tb_fault_pkg::clear_faults();
+        tca_tb_fault_pkg::stuck_zero[1][8'h00][17] = 1'b1;
+        tca_tb_fault_pkg::stuck_one[3][8'hFF][62] = 1'b1;
+      end
+      expected_address = '0;
+      address_mask = '0;
+      failing = '0;
+      for (int g = 0; g < 4; g++) begin
+        first = march_first_failure(g);
+        if (first >= 0) begin
+          failing[g] = 1'b1;
+          expected_address[8 * g +: 8] = 8'(first);
+          address_mask[8 * g +: 8] = 8'hFF;
+        end
+      end
+      $display("BIST round %0d: failing SRAMs %b, first failing addresses 0x%08h", round, failing, expected_address);
+      write_register(REG_CTRL, 32'd1);
+      wait_bist(value);
+      expect_equal("BIST with stuck bits", value, {22'd0, 2'b00, failing, 4'hF});
+      void'(read_register(REG_BIST_ADDR, expected_address, address_mask));
+      wait_idle();
+    end
+
+    // A clean run after the faults are gone
+    tca_tb_fault_pkg::clear_faults();
+    write_register(REG_CTRL, 32'd1);
+    wait_bist(value);
+    expect_equal("BIST with no fault", value, 32'h0000_000F);
+    every_tile_edges(1);
+    check_counters();
+  endtask
+
+  // RUN REUSE_CLEAR
+  task automatic run_reuse_clear();
+    logic [31:0] seeds [$];
+    logic [23:0] built [2];
+    logic [23:0] other [2][4];
+    logic [23:0] wide [2];
+    logic [23:0] crowded [2];
+    logic [23:0] mixed [2];
+    int tiles [2];
+    int serial;
+    int first;
+    int spilled [2];
+    logic [23:0] tight [TILES];
+    int full_table [TILES];
+    make_universe(1024);
+    seeds.push_back(SEED_RESET);
+    tiles[0] = 4;
+    tiles[1] = 7;
+    for (int k = 0; k < 2; k++) begin
+      built[k] = spread_vertex(44, seeds);
+      for (int i = 0; i < 4; i++) begin
+        other[k][i] = random_vertex(30 + 10 * i);
+      end
+      wide[k] = random_vertex(170);
+      crowded[k] = crowded_vertex(40, SEED_RESET);
+      mixed[k] = fresh_id();
+      begin
+        logic [23:0] ids [$];
+        for (int i = 0; i < 40; i += 3) begin
+          ids.push_back(list_id(crowded[k], i));
+          ids.push_back(universe[$urandom_range(universe.size() - 1, 0)]);
+        end
+        set_list(mixed[k], ids);
+      end
+    end
+
+    // Reuse with either endpoint, none after a partial table
+    for (int k = 0; k < 2; k++) begin
+      first = send_edge(tiles[k], built[k], other[k][0]);
+      void'(send_edge(tiles[k], built[k], other[k][1]));
+      void'(send_edge(tiles[k], other[k][3], built[k]));
+      void'(send_edge(tiles[k], wide[k], built[k]));
+      void'(send_edge(tiles[k], wide[k], other[k][2]));
+      void'(send_edge(tiles[k], wide[k], other[k][1]));
+      spilled[k] = send_edge(tiles[k], crowded[k], mixed[k]);
+      void'(send_edge(tiles[k], crowded[k], other[k][1]));
+      void'(send_edge(tiles[k], other[k][2], crowded[k]));
+      serial = send_edge(tiles[k], built[k], other[k][2]);
+      void'(send_edge(tiles[k], built[k], other[k][3]));
+    end
+    wait_idle();
+    expect_equal("chunks of the spread list", edge_chunks[first], 1);
+    for (int k = 0; k < 2; k++) begin
+      $display("tile %0d: 40 IDs of one bank and slot built in %0d chunks", tiles[k], edge_chunks[spilled[k]]);
+      if (edge_chunks[spilled[k]] < 2) begin
+        fail($sformatf("40 IDs of one bank and slot built in %0d chunk", edge_chunks[spilled[k]]));
+      end
+    end
+
+    // Clear between edges that share an endpoint
+    for (int k = 0; k < 2; k++) begin
+      void'(send_edge(tiles[k], built[k], other[k][0]));
+    end
+    write_register(REG_CTRL, 32'd2);
+    for (int k = 0; k < 2; k++) begin
+      serial = send_edge(tiles[k], built[k], other[k][1]);
+    end
+    wait_idle();
+    expect_equal("chunks after a clear", edge_chunks[serial], 1);
+
+    // Clear after a change of lists
+    for (int k = 0; k < 2; k++) begin
+      void'(send_edge(tiles[k], built[k], other[k][2]));
+    end
+    wait_idle();
+    for (int k = 0; k < 2; k++) begin
+      logic [23:0] ids [$];
+      logic [23:0] donor;
+      donor = spread_vertex(52, seeds);
+      for (int i = 0; i < list_size(donor); i++) begin
+        ids.push_back(list_id(donor, i));
+      end
+      set_list(built[k], ids);
+    end
+    write_register(REG_CTRL, 32'd2);
+    for (int k = 0; k < 2; k++) begin
+      serial = send_edge(tiles[k], built[k], other[k][2]);
+      void'(send_edge(tiles[k], other[k][3], built[k]));
+    end
+    wait_idle();
+    expect_equal("chunks after a change of lists", edge_chunks[serial], 1);
+
+    // Exactly filled windows on every tile
+    for (int t = 0; t < TILES; t++) begin
+      logic [23:0] ids [$];
+      logic [23:0] probe;
+      logic [23:0] pile;
+      tight[t] = tight_vertex(SEED_RESET);
+      probe = fresh_id();
+      for (int i = 0; i < list_size(tight[t]); i++) begin
+        ids.push_back(list_id(tight[t], i));
+        if (i % 3 == 0) begin
+          ids.push_back(universe[$urandom_range(universe.size() - 1, 0)]);
+        end
+      end
+      ids.shuffle();
+      set_list(probe, ids);
+      full_table[t] = send_edge(t, tight[t], probe);
+      void'(send_edge(t, other[t % 2][0], tight[t]));
+
+      pile = crowded_vertex(48 + 4 * t, SEED_RESET);
+      ids.delete();
+      for (int i = 0; i < list_size(pile); i++) begin
+        ids.push_back(list_id(pile, i));
+        ids.push_back(universe[$urandom_range(universe.size() - 1, 0)]);
+      end
+      ids.shuffle();
+      probe = fresh_id();
+      set_list(probe, ids);
+      void'(send_edge(t, pile, probe));
+    end
+    wait_idle();
+    for (int t = 0; t < TILES; t++) begin
+      expect_equal($sformatf("tile %0d chunks of 96 IDs in exactly filled windows", t), edge_chunks[full_table[t]], 1);
+    end
+
+    // A clear while other tiles work
+    every_tile_edges(2);
+    write_register(REG_CTRL, 32'd2);
+    every_tile_edges(2);
+    check_counters();
+  endtask
+
+  // RUN SEED
+  task automatic seed_phase(int tile, string phase, logic [31:0] new_seed, logic [31:0] seeds [$]);
+    logic [23:0] vertex;
+    logic [23:0] first_other;
+    logic [23:0] second_other;
+    logic [23:0] third_other;
+    longint written;
+    int serial;
+    vertex = spread_vertex(36, seeds);
+    first_other = random_vertex(24);
+    second_other = random_vertex(30);
+    third_other = random_vertex(20);
+    if (phase == "result") begin
+      hold_results = 1'b1;
+    end
+    serial = send_edge(tile, vertex, first_other);
+    if (phase == "build") begin
+      while (!(rd_transfer[tile] && beat_queue[tile].size() > 0 && request_queue[tile].size() > 0 && request_queue[tile][0].vertex == vertex)) begin
+        @(negedge clk);
+      end
+    end
+    if (phase == "probe") begin
+      while (!(rd_transfer[tile] && beat_queue[tile].size() > 0 && request_queue[tile].size() > 0 && request_queue[tile][0].vertex == first_other)) begin
+        @(negedge clk);
+      end
+    end
+    if (phase == "result") begin
+      while (!(request_queue[tile].size() == 0 && beat_queue[tile].size() == 0 && edge_expect[tile].size() == 1 && edge_expect[tile][0].accepted_by < cycle - 40)) begin
+        @(negedge clk);
+      end
+      wait_cycles(30);
+    end
+    if (phase == "idle") begin
+      wait_edge(serial);
+      wait_idle();
+    end
+
+    write_register(REG_SEED, new_seed);
+    written = command_handshakes;
+    while (command_handshakes == written) begin
+      @(negedge clk);
+    end
+    wait_cycles(SEED_DELAY + 2);
+    hold_results = 1'b0;
+    void'(send_edge(tile, vertex, second_other));
+    serial = send_edge(tile, third_other, vertex);
+    wait_idle();
+    expect_equal($sformatf("chunks of the reused table after a write in the %s phase", phase), edge_chunks[serial], 0);
+  endtask
+
+  task automatic run_seed();
+    logic [31:0] seeds [$];
+    make_universe(1024);
+    seeds.push_back(SEED_RESET);
+    for (int i = 0; i < 4; i++) begin
+      seeds.push_back($urandom());
+    end
+    seeds.push_back(seeds[4] ^ 32'hA5_000000);
+
+    seed_phase(2, "idle", seeds[1], seeds);
+    seed_phase(2, "build", seeds[2], seeds);
+    seed_phase(6, "probe", seeds[3], seeds);
+    seed_phase(6, "result", seeds[4], seeds);
+    seed_phase(6, "idle", seeds[5], seeds);
+    seed_phase(2, "build", seeds[5], seeds);
+    check_counters();
+  endtask
+
+  // RUN SCAN_MODES
+  task automatic watch_phase(int cycles, output longint highs [$]);
+    highs.delete();
+    repeat (cycles) begin
+      @(negedge clk);
+      scan_in = {4'($urandom()), 32'($urandom())};
+      if (scan_phase) begin
+        highs.push_back(cycle);
+      end
+    end
+  endtask
+
+  function automatic void check_rotation(string what, longint highs [$], longint changed, int window);
+    if (highs.size() < window / 4 - 2) begin
+      fail($sformatf("%s: scan_phase high in %0d cycles of %0d", what, highs.size(), window));
+      return;
+    end
+    if (highs[0] < changed + 5 || highs[0] > changed + 9) begin
+      fail($sformatf("%s: first group 0 edge %0d cycles after scan_en rose", what, highs[0] - changed));
+    end
+    for (int i = 1; i < highs.size(); i++) begin
+      if (highs[i] - highs[i - 1] != 4) begin
+        fail($sformatf("%s: scan_phase high %0d cycles apart", what, highs[i] - highs[i - 1]));
+        return;
+      end
+    end
+  endfunction
+
+  task automatic run_scan_modes();
+    longint highs [$];
+    longint changed;
+    longint last_shift;
+    logic [23:0] vertices [$];
+
+    every_tile_edges(1);
+    wait_idle();
+    streams_enabled = 1'b0;
+    cmd_valid = 1'b0;
+    res_ready = 1'b0;
+    req_ready = 1'b0;
+    rd_valid = '0;
+
+    // Shift
+    @(negedge clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    changed = cycle;
+    watch_phase(48, highs);
+    check_rotation("shift", highs, changed, 48);
+
+    // Capture, entered at a scan_phase cycle
+    while (!scan_phase) begin
+      @(negedge clk);
+    end
+    last_shift = cycle;
+    scan_en = 1'b0;
+    watch_phase(40, highs);
+    if (highs.size() != 1) begin
+      fail($sformatf("capture announced %0d times on scan_phase", highs.size()));
+    end
+    else if (highs[0] < last_shift + 5 || highs[0] > last_shift + 12) begin
+      fail($sformatf("capture pulse %0d cycles after the last group 0 shift edge", highs[0] - last_shift));
+    end
+    else begin
+      $display("capture pulse %0d cycles after the last group 0 shift edge", highs[0] - last_shift);
+    end
+
+    // Shift again
+    @(negedge clk);
+    scan_en = 1'b1;
+    changed = cycle;
+    watch_phase(40, highs);
+    check_rotation("shift after capture", highs, changed, 40);
+
+    // Capture entered between group 0 edges
+    while (!scan_phase) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    @(negedge clk);
+    last_shift = cycle - 2;
+    scan_en = 1'b0;
+    watch_phase(30, highs);
+
+    // A fall seen after the round boundary lets exactly one more round shift
+    if (highs.size() == 2 && highs[0] == last_shift + 4) begin
+      last_shift = highs[0];
+      highs.pop_front();
+    end
+    if (highs.size() != 1 || highs[0] < last_shift + 5 || highs[0] > last_shift + 12) begin
+      string offsets;
+      offsets = "";
+      foreach (highs[i]) begin
+        offsets = {offsets, $sformatf(" %0d", highs[i] - last_shift)};
+      end
+      fail($sformatf("scan_en fell 2 cycles after a group 0 edge, then scan_phase was high%s cycles after the last shift round", offsets));
+    end
+
+    // Back to function through a reset
+    @(negedge clk);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    streams_enabled = 1'b1;
+    pulse_reset(RESET_CYCLES);
+    while (in_reset) begin
+      @(negedge clk);
+    end
+    check_after_reset();
+    make_universe(512);
+    every_tile_edges(2);
+    check_counters();
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    res_ready = 1'b0;
+    req_ready = 1'b0;
+    rd_valid = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int t = 0; t < TILES; t++) begin
+      rd_data[t] = '0;
+      rd_transfer[t] = 1'b0;
+      stale_inject[t] = 0;
+      next_request_tag[t] = '0;
+      requests_seen[t] = 0;
+      pass_start[t] = 0;
+      pass_cycles[t] = 0;
+      pass_ids[t] = 0;
+      in_pass[t] = 1'b0;
+      pass_gaps[t] = 0;
+      table_valid[t] = 1'b0;
+      table_complete[t] = 1'b0;
+      table_vertex[t] = '0;
+      table_seed_known[t] = 1'b0;
+      table_seed[t] = '0;
+      table_epoch[t] = 0;
+      probes_expected[t] = 0;
+      probes_known[t] = 1'b1;
+      stale_expected[t] = 0;
+      beats_since_clear[t] = 0;
+      used_since_clear[t] = 1'b0;
+    end
+    tca_tb_fault_pkg::clear_faults();
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    watchdog_cycles = 400000;
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+    join_none
+
+    // Power-on reset
+    rst_n = 1'b0;
+    wait_cycles(RESET_CYCLES + 4);
+    streams_enabled = 1'b1;
+    rst_n = 1'b1;
+    while (in_reset) begin
+      @(negedge clk);
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "reset": run_reset();
+      "backpressure": run_backpressure();
+      "queue_full": run_queue_full();
+      "registers": run_registers();
+      "bist": run_bist();
+      "bist_fault": run_bist_fault();
+      "reuse_clear": run_reuse_clear();
+      "seed": run_seed();
+      "scan_modes": run_scan_modes();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle();
+    $display("%s: %0d edges checked in %0d cycles", test_name, edges_done, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
