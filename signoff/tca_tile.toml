@@ -5,3 +5,48 @@ design = "designs/tca_tile.json"
 synth = "build/tca_tile/synth/1_synth.v"
 odb = "build/tca_tile/final/6_final.odb"
 gds = "build/tca_tile/final/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tca_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tca_tile_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tca_tile_capture.sdc"]
+
+# PORT BUDGETS
+# The tile's budgets are derived in the specification from the column unit's
+# registers and the channel wire (Tile port budgets).
+[[timing.port]]
+name = ["clk", "scan_en", "test_mode"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst", "desc_valid", "desc_data*", "fetch_ready", "rd_valid", "rd_data*", "res_ready", "cfg_seed*", "cfg_clear", "scan_in*"]
+input_ns = [0.03, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["desc_ready", "fetch_valid", "fetch_data*", "rd_ready", "res_valid", "res_data*", "res_idle", "res_probes*", "res_stale", "scan_out*"]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the tile flow after synthesis, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no test-mode logic of its own; the port keeps the tile's test controls the same as the cluster's"

@@ -1,0 +1,39 @@
+# CLOCKS
+# The capture pulse reaches every group together one clk period after the
+# last shift edge, so capture is timed as clk at its full rate.
+create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# CASE ANALYSIS
+set_case_analysis 1 [get_ports test_mode] ;# test clocking and reset bypass on
+set_case_analysis 0 [get_ports scan_en] ;# scan flops capture functional data
+
+source [file join [file dirname [info script]] tca_cluster_common.tcl]
+
+# RESET
+# rst_n is asserted asynchronously into the reset synchronizer. Its recovery
+# path is bounded at one clock period and its removal is left to the
+# synchronizer, so hold is not timed.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# SCAN ENABLE
+# The sequencer clears se_hold and then keeps every group gate closed for 4
+# cycles before the capture pulse, so the internal scan enable has 4 cycles to
+# reach the scan flops, the clock gates' test enables and the tiles. The
+# assertion of property settled_scan_enable in the clock control checks that
+# no group clock edge comes within 4 cycles of a change.
+set scan_enable_register [get_cells -hierarchical *se_hold*]
+set scan_enable_pins [concat [get_pins -hierarchical */SE] [get_pins u_tile_*/scan_en]]
+set_multicycle_path -setup 4 -from $scan_enable_register -to $scan_enable_pins
+set_multicycle_path -hold 3 -from $scan_enable_register -to $scan_enable_pins
+
+# SCAN PORTS
+# Scan data moves only in shift, but the ports are held to the west edge's
+# stream budgets against clk here too, so that no scan input or output is left
+# untimed in this mode.
+set_input_delay {*}$outside -max 450 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,32 @@
+# CLOCKS
+create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# CASE ANALYSIS
+# Mission mode holds both test controls low, which holds every group gate's
+# enable at 1. OpenSTA then passes no clock edge through the gate and leaves
+# the groups untimed, so the flow's own sessions (CLUSTER_FLOW set) leave the
+# controls free and time the scan paths along with the functional ones.
+if {![info exists ::env(CLUSTER_FLOW)]} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] tca_cluster_common.tcl]
+
+# RESET
+# rst_n is asserted asynchronously into the reset synchronizer. Its recovery
+# path is bounded at one clock period and its removal is left to the
+# synchronizer, so hold is not timed.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# SCAN PORTS
+# Scan data moves only in shift, but the ports are held to the west edge's
+# stream budgets against clk here too, so that no scan input or output is left
+# untimed in this mode.
+set_input_delay {*}$outside -max 450 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,44 @@
+# Each corner is written in its own session, because with several corners
+# loaded every view gets the slow corner's clock-to-output and hides hold at
+# the top.
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS_DIR)
+set corner_tag [dict get {slow SS fast FF typical TT} $corner]
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+file mkdir $views
+
+# DESIGN AND CORNER
+read_db $::env(TILE_ODB)
+foreach family {AO OA INVBUF SIMPLE SEQ} {
+  foreach flavour {RVT LVT SLVT} {
+    foreach file [glob -nocomplain $libraries/asap7sc7p5t_${family}_${flavour}_${corner_tag}_nldm_*] {
+      read_liberty $file
+    }
+  }
+}
+
+# The clock is the only constraint. A driving cell on the clock port would be
+# counted into every arc of the model (about 25 ps), so none is set.
+create_clock -name clk -period 1000 [get_ports clk]
+if {$::env(TILE_CLOCK_TREE)} {
+  set_propagated_clock [all_clocks]
+}
+
+# TIMING VIEW
+write_timing_model -library_name tca_tile_$corner -cell_name tca_tile $views/tca_tile_$corner.lib
+
+# ABSTRACT
+# Until the tile is routed its database holds only rails and straps, so the
+# abstract would leave M2 to M4 open to the top's router. Cover the outline on
+# the tile's routing layers first (in this session only) so the abstract
+# blocks M1 to M6 as the routed tile will.
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set outline [$block getDieArea]
+  foreach name {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+      [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $views/tca_tile.lef
+}
