@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 4
 
-.PHONY: all check model-test bench mutants clean
+.PHONY: all check check-function check-flow model-test bench mutants clean
 
 all: tile-place cluster-place
 
@@ -26,9 +26,17 @@ mutants:
 	$(SIGNOFF) run signoff/tca_cluster.toml --only mutants --out build/signoff/mutants_cluster
 
 # CONTINUOUS INTEGRATION
-# The tile runs through global placement and the cluster through synthesis,
-# each judged early; mutants follow the benches.
-check: model-test bench mutants
+# The function checks and the flow run side by side under make -j2. The tile
+# runs through global placement and the cluster through synthesis, each judged
+# early.
+check: check-function check-flow
+
+check-function:
+	$(MAKE) model-test
+	$(MAKE) bench
+	$(MAKE) mutants
+
+check-flow:
 	$(MAKE) tile-gpl
 	$(MAKE) tile-early tile-check TILE_JUDGED_ODB=$(CURDIR)/build/tca_tile/place_gpl.odb
 	$(MAKE) cluster-early CLUSTER_JUDGED=$(CURDIR)/build/tca_cluster/synth/1_synth.v TILE_PLACED=$(CURDIR)/build/tca_tile/place_gpl.odb

@@ -7,7 +7,7 @@
   "bench": {"top": "tca_cluster_tb", "files": ["tb/tca_tb_fault_pkg.sv", "tb/fakeram_256x64.sv", "tb/tca_cluster_tb.sv"], "inc": [], "data": [], "seconds": 20, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=reset", "+test=backpressure", "+test=queue_full", "+test=registers", "+test=bist", "+test=bist_fault", "+test=reuse_clear", "+test=seed", "+test=scan_modes"]},
   "spec": "doc/specification.rst",
   "model": "model/tca_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "tca_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/cluster/config.mk", "sdc": ["constraints/tca_cluster_func.sdc"]},
   "goal": {"figure": "bench_tile_probes_per_kcycle", "claimed": null},

@@ -92,7 +92,7 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
      - chain script, which checks each level and prints the cluster's chain
        lengths
    * - R10
-     - A list of 7 million IDs needs about 73,000 chunks at 16 entries, past
+     - A list of 7 million IDs needs about 97,000 chunks at 12 entries, past
        the 16-bit chunk count field.
      - low
      - The field saturates at 65,535, and the interface says so.

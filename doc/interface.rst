@@ -18,7 +18,7 @@ Conventions
   transfers.
 * Vertex IDs are 24 bits. Bit numbers are given from the least significant
   bit. Reserved fields are sent as zero and ignored on receipt.
-* ``E`` stands for the tile parameter ``ENTRIES_PER_BANK`` (16 as built).
+* ``E`` stands for the tile parameter ``ENTRIES_PER_BANK`` (12 as built).
 * Cycles are cycles of ``clk`` at 1.0 GHz.
 
 Cluster ports

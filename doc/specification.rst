@@ -130,7 +130,9 @@ Fetch requests
 
 * A build asks for a's list once a chunk, at the offset where the last chunk
   stopped, for 6E IDs less the spilled IDs that the chunk takes first.
-* A probe pass asks for b's list from offset 0 in pieces of 256 IDs. A second
+* A probe pass asks for b's list from offset 0 in pieces of 384 IDs. The size
+  is chosen so that probe pieces set count bits 7 and 8 and builds the bits
+  below, and no bit of the request port is constant. A second
   piece is asked for once eight beats of the first have arrived, so at most two
   probe requests are outstanding. The tile stops at the beat with the
   end-of-list flag. A piece asked for beyond the end is answered with one empty

@@ -52,4 +52,21 @@ package tca_pkg;
     24'hC6782B, 24'h1DE4B7, 24'h9B3D5C, 24'h72A9E6
   };
 
+  // TILE STRUCTURE
+  localparam int LANES = 4;
+  localparam int BANKS = 8;
+  localparam int LANE_DEPTH = 8;
+  localparam int SPILL_DEPTH = 32;
+  localparam int SLOT_BITS = 5;
+  // Probe pieces of 384 IDs set count bits 8 and 7, and builds of at most 6E IDs
+  // the bits below, so no bit of the request count is a constant at the tile's edge.
+  localparam int PROBE_PIECE = 384;
+
+  typedef struct packed {
+    logic                 insert;
+    logic [ID_BITS-1:0]   id;
+    logic [BANKS-1:0]     bank_select;  // one-hot, decoded before the lane FIFO
+    logic [SLOT_BITS-1:0] slot;
+  } lane_entry_t;
+
 endpackage

@@ -159,8 +159,8 @@ Failed or not checked
   failed ``sdc`` on the scan ports in func and capture and on ``scan_phase``,
   which no locked port entry covers, and ``exceptions`` on the shift and
   capture case analysis, which had no reason. The reasons were added, and the
-  port entries that the second run used are proposed in
-  ``flow/cluster/signoff_modes.toml.txt``.
+  port entries that the second run used are taken into
+  the cluster configuration (``signoff/tca_cluster.toml``).
 * The multicycle path in capture rests on the assertion of
   ``settled_scan_enable`` in the clock control. It was not simulated here.
 * The tile views come from an unrepaired, unrouted tile, and the top's

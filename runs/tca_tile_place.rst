@@ -17,7 +17,7 @@ What ran
    TILE_MODE=shift ...   TILE_MODE=capture ...
    CHECK_ODB=build/tca_tile/place.odb CHECK_TARGETS=flow/tile/targets.tcl CHECK_SETTINGS=flow/tile/settings.tcl \
      openroad -no_init -exit scripts/check_floorplan.tcl
-   signoff run <tile configuration with flow/tile/signoff_modes.toml.txt added> --early build/tca_tile/place.odb \
+   signoff run signoff/tca_tile.toml --early build/tca_tile/place.odb \
      --out build/tca_tile/so_early
 
 Every tool ran on 4 threads. Synthesis took about 1 minute, the floorplan and

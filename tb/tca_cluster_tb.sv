@@ -3,7 +3,7 @@ module tca_cluster_tb;
 
   // CONSTANTS
   localparam int TILES = 8;
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = 12;                  // ENTRIES_PER_BANK as built
   localparam int CHUNK_IDS = 6 * ENTRIES;
   localparam int RESET_CYCLES = 16;
   localparam int RESET_GRACE = 8;
@@ -396,8 +396,9 @@ module tca_cluster_tb;
     return vertex;
   endfunction
 
-  // Four neighbours share each home slot 0, 4 and 8 of every bank, so every
-  // window is filled exactly and any misplaced insert must spill.
+  // Four neighbours share each home slot 0, 4, 8 and so on, taken bank by bank
+  // until the list fills a chunk, so every window is filled exactly and any
+  // misplaced insert must spill.
   function automatic logic [23:0] tight_vertex(logic [31:0] seed);
     logic [23:0] vertex;
     logic [23:0] ids [$];
@@ -405,11 +406,14 @@ module tca_cluster_tb;
     logic [23:0] id;
     int place;
     vertex = fresh_id();
-    while (ids.size() < 3 * 4 * 8) begin
+    for (int g = 0; g < CHUNK_IDS / 4; g++) begin
+      group_size[(g % 8) * ENTRIES + 4 * (g / 8)] = 0;
+    end
+    while (ids.size() < CHUNK_IDS / 4 * 4) begin
       id = fresh_id();
       place = hash_place(id, seed);
-      if (place % ENTRIES < 12 && place % 4 == 0 && (!group_size.exists(place) || group_size[place] < 4)) begin
-        group_size[place] = group_size.exists(place) ? group_size[place] + 1 : 1;
+      if (group_size.exists(place) && group_size[place] < 4) begin
+        group_size[place]++;
         ids.push_back(id);
       end
     end
@@ -1601,7 +1605,7 @@ module tca_cluster_tb;
     end
     wait_idle();
     for (int t = 0; t < TILES; t++) begin
-      expect_equal($sformatf("tile %0d chunks of 96 IDs in exactly filled windows", t), edge_chunks[full_table[t]], 1);
+      expect_equal($sformatf("tile %0d chunks of %0d IDs in exactly filled windows", t, CHUNK_IDS / 4 * 4), edge_chunks[full_table[t]], 1);
     end
 
     // A clear while other tiles work

@@ -2,7 +2,7 @@
 module tca_tile_tb;
 
   // CONSTANTS
-  localparam int ENTRIES = 16;                  // ENTRIES_PER_BANK as built
+  localparam int ENTRIES = 12;                  // ENTRIES_PER_BANK as built
   localparam int HOMES = 8 * ENTRIES;
   localparam int CHUNK_IDS = 6 * ENTRIES;
   localparam int LATENCY_LIMIT = 8;
@@ -285,19 +285,25 @@ module tca_tile_tb;
     return ids;
   endfunction
 
-  // Every ID gets its own bank and slot, so no insert of the list can meet a full window.
+  // Every ID of a chunk gets its own bank and slot, so no insert of the list can meet a full window.
+  // Homes are freed at each chunk boundary, because the table holds one chunk at a time and a longer
+  // list can have more IDs than the table has homes.
   function automatic id_queue_t spread_ids(int count, logic [31:0] seed, int universe_pct);
     id_queue_t ids;
     bit taken[HOMES];
+    bit used[logic [23:0]];
     logic [23:0] id;
     int home;
     taken = home_blocked;
     while (ids.size() < count) begin
       id = draw_id(universe_pct);
       home = home_of(id, seed);
-      if (!taken[home]) begin
+      if (!taken[home] && !used.exists(id)) begin
         taken[home] = 1'b1;
+        used[id] = 1'b1;
         ids.push_back(id);
+        if (ids.size() % CHUNK_IDS == 0)
+          taken = home_blocked;
       end
     end
     return ids;
@@ -1043,7 +1049,7 @@ module tca_tile_tb;
 
     // Complete table for the long probe passes
     serial_mode = 1'b0;
-    table_list = make_vertex(spread_ids(80, cfg_seed, 70));
+    table_list = make_vertex(spread_ids(CHUNK_IDS - ENTRIES, cfg_seed, 70));
     partner = make_vertex(mixed_ids(60, table_list, 30, 60));
     run_edge(table_list, partner);
 
@@ -1054,9 +1060,10 @@ module tca_tile_tb;
       send_edge(long_list, table_list);
     end
     settle();
+    expect_condition(reuse_checked == 4, "long probe passes on a reused table");
 
     // Long probe pass after a build
-    short_list = make_vertex(spread_ids(90, cfg_seed, 70));
+    short_list = make_vertex(spread_ids(CHUNK_IDS - 6, cfg_seed, 70));
     long_list = make_vertex(mixed_ids(PASS_MIN_IDS + 100, short_list, 2, 50));
     measured_vertex[long_list] = 1'b1;
     run_edge(short_list, long_list);
@@ -1299,7 +1306,7 @@ module tca_tile_tb;
       run_edge(short_list, make_vertex(mixed_ids(n + 2, short_list, 50, 90)));
     end
 
-    // 96 and 97 IDs with distinct homes
+    // A full chunk and one ID more, with distinct homes
     full = make_vertex(spread_ids(CHUNK_IDS, cfg_seed, 70));
     run_edge(full, make_vertex(mixed_ids(70, full, 50, 60)));
     run_edge(full, make_vertex(mixed_ids(33, full, 50, 60)));
@@ -1307,10 +1314,16 @@ module tca_tile_tb;
     run_edge(over, make_vertex(mixed_ids(80, over, 50, 60)));
     run_edge(over, make_vertex(mixed_ids(20, over, 50, 60)));
 
-    // 96 and 97 random IDs
+    // A full chunk and one ID more, random
     full = random_vertex(CHUNK_IDS, 70);
     run_edge(full, make_vertex(mixed_ids(90, full, 40, 60)));
     over = random_vertex(CHUNK_IDS + 1, 70);
+    run_edge(over, make_vertex(mixed_ids(97, over, 40, 60)));
+
+    // 96 and 97 random IDs
+    full = random_vertex(96, 70);
+    run_edge(full, make_vertex(mixed_ids(90, full, 40, 60)));
+    over = random_vertex(97, 70);
     run_edge(over, make_vertex(mixed_ids(97, over, 40, 60)));
 
     // Two full chunks with distinct homes in each

@@ -126,7 +126,7 @@ def test_empty_lists():
     tile = model.Tile()
     lists = {1: [], 2: [5, 6, 7], 3: []}
     assert tile.run_edge(1, 2, lists, SEED) == (0, 1)
-    assert tile.requests == [(0, 1, 0, 96), (1, 2, 0, 256)]
+    assert tile.requests == [(0, 1, 0, 96), (1, 2, 0, model.PROBE_PIECE)]
     assert tile.complete
     assert model.Tile().run_edge(2, 3, lists, SEED) == (0, 1)
 
