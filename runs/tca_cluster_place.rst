@@ -141,6 +141,64 @@ Group sizes after the swap were 1,861, 1,844, 1,999 and 2,039 flops. To meet
 later phase to an earlier one through a DLLx1 latch on the launching group's
 clock (3 latches). The order is written to ``build/tca_cluster/scan/chains.txt``.
 
+Run on the tile at ENTRIES_PER_BANK 12
+--------------------------------------
+
+With the tile at 95.58 um (commit 5b31079), the same stages ran through make
+(``make -f flow/cluster/cluster.mk cluster-place cluster-report
+cluster-picture cluster-early``), with tile views written from the tile's
+placed database:
+
+.. code-block:: text
+
+   outline: tile 95.580 x 95.580, die 422.320 x 276.160, spine 108.080 to 168.080
+   REPORT func slow max worst_slack_ps -853.6 tns_ps -6221.5
+   REPORT shift slow max worst_slack_ps 11.9 tns_ps 0.0
+   REPORT capture slow max worst_slack_ps 63.5 tns_ps 0.0
+   REPORT func fast min worst_slack_ps -10.5 tns_ps -312.9
+   REPORT func placed_cells 30351
+   Total          6011502       1117112           18.58%             0 /  0 /  0
+
+The func figure is again set by the eight tiles' ``scan_en`` pins. The tile
+view gives that pin a setup time of 1,470 ps, because the tile's own SDC holds
+``scan_en`` by case analysis in every mode and its enable tree is never timed
+against a budget. Sign-off holds ``scan_en`` in func too, so these pins carry
+a constant there. The next worst func endpoint is
+``u_column_2.g_result[1].u_result.out_data[45]`` at +48.3 ps. The scan enable
+itself is the subject of a timing check of its own after layout.
+
+The early run on the placed database now passes every item, constrained
+included (26 of 26), since probe pieces of 384 IDs leave no request-count bit
+constant at the tile's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile views at E = 16, gpl
+     - tile views at E = 12, placed
+   * - die
+     - 450.4 x 290.2 um
+     - 422.3 x 276.2 um
+   * - placed cells of the top
+     - 31,687
+     - 30,351
+   * - func setup WNS at SS, tile scan_en aside
+     - +29.8 ps
+     - +48.3 ps
+   * - shift setup WNS at SS
+     - -18.7 ps
+     - +11.9 ps
+   * - hold WNS at FF, ideal clocks
+     - -10.7 ps
+     - -10.5 ps
+   * - global-route overflow
+     - 0
+     - 0
+   * - early sign-off
+     - constrained failed on 8 endpoints
+     - PARTIAL, nothing failed
+
 Failed or not checked
 ---------------------
 

@@ -149,6 +149,56 @@ constrained and sdc passing (29 of 29 sdc items). Without the
 gives the budget, driver or load), so those lines are needed in the
 configuration.
 
+Sizing run at ENTRIES_PER_BANK 12
+---------------------------------
+
+The runs above were made at ENTRIES_PER_BANK 16, where the first complete RTL
+synthesized to 33,022 cells and placed at 33,582. The parameter accepts 12 to
+24 and is set once to come nearest 25,000 placed cells, so it was set to 12,
+the nearest value. The benches were corrected where a list generator only held
+at 16 entries, and both pass at 12.
+
+The same flow on commit 5b31079 (``make -f flow/tile/tile.mk tile-place
+tile-report tile-check tile-image``):
+
+.. code-block:: text
+
+   floorplan: scan netlist area 4595.3 um2, core side 93.42 um, die side 95.58 um
+   report func: cells 29013, cell area 4612.5 um2, utilization 52.9%, SLVT 8.3%
+   report func: setup at slow, WNS 16.4 ps, TNS 0.0 ps
+   report func: hold at fast, WNS 15.3 ps, TNS 0.0 ps
+   report shift: setup at slow, WNS 2926.4 ps, TNS 0.0 ps
+   report capture: setup at slow, WNS 16.4 ps, TNS 0.0 ps
+   ok   scan_balance                 lengths 744 744 744 744 744 744 744 745, spread 0.13%
+   check_floorplan: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - ENTRIES_PER_BANK
+     - synthesis cells
+     - placed cells
+     - die side
+     - func WNS at SS
+   * - 16
+     - 33,022
+     - 33,582
+     - 100.98 um
+     - +89.0 ps
+   * - 12
+     - 29,099
+     - 29,013
+     - 95.58 um
+     - +16.4 ps
+
+Even at 12 the tile is 16% over the planned 25,000 cells. The count has not
+yet been broken down by unit, so the cause is not known. This stays open in the
+pending list.
+
+``signoff run signoff/tca_tile.toml --early build/tca_tile/place_gpl.odb``
+passed lock, placement (taps), exceptions, constrained and sdc (SIGNOFF
+PARTIAL).
+
 What failed or went unchecked
 -----------------------------
 
