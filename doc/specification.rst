@@ -678,6 +678,12 @@ step adds about 200 flops and 8 comparators of 24 bits to a tile, about 500
 cells (estimate). It scales the chunk length (6E) and the scan chains, and
 leaves the probe rate unchanged.
 
+The first synthesis of the complete RTL gave 33,022 cells at E = 16 and 29,099
+at E = 12 (ORFS synthesis at the slow corner), so the tile is built with
+E = 12, which comes nearest 25,000. A chunk then holds 72 IDs. The tile placed
+at 29,013 cells on a 95.58 um square. It stays above the planned size even at
+the smallest accepted E, and this is listed as open.
+
 Reference model
 ---------------
 
