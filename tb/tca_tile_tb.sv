@@ -130,6 +130,7 @@ module tca_tile_tb;
   int list_length[logic [23:0]];
   logic [23:0] universe[$];
   bit home_blocked[HOMES];
+  int fixed_chunks[logic [23:0]];               // chunk count of a list laid out for one outcome
 
   // DESCRIPTOR SOURCE
   logic [58:0] pending_descs[$];
@@ -323,6 +324,49 @@ module tca_tile_tb;
     return ids;
   endfunction
 
+  function automatic logic [23:0] id_with_hash(logic [31:0] seed, int bank, int upper);
+    logic [23:0] id;
+    do
+      id = random_word()[23:0];
+    while (hash_bits(id, seed) != 8'(upper * 8 + bank));
+    return id;
+  endfunction
+
+  // Four banks, each tested by the ID in one field of the last beat. The bank holds E - 1 IDs on their
+  // own slots and leaves free only the entry at free_offset in the tested ID's window, so that ID fits
+  // only on its exact slot. The bank of field f is filled through field f + 1, so that one lane's hash
+  // never places both the filling IDs and the tested ID.
+  function automatic id_queue_t window_ids(logic [31:0] seed, int banks[4], int uppers[4], int free_offset);
+    id_queue_t fills[4];
+    id_queue_t ids;
+    bit used[logic [23:0]];
+    logic [23:0] id;
+    int free_entry;
+    for (int field = 0; field < 4; field++) begin
+      free_entry = (((uppers[field] * ENTRIES) >> 5) + free_offset) % ENTRIES;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry == free_entry)
+          continue;
+        do
+          id = random_word()[23:0];
+        while (home_of(id, seed) != banks[field] * ENTRIES + entry || used.exists(id));
+        used[id] = 1'b1;
+        fills[field].insert(random_below(fills[field].size() + 1), id);
+      end
+    end
+    for (int k = 0; k < ENTRIES - 1; k++)
+      for (int field = 0; field < 4; field++)
+        ids.push_back(fills[(field + 3) % 4][k]);
+    for (int field = 0; field < 4; field++) begin
+      do
+        id = id_with_hash(seed, banks[field], uppers[field]);
+      while (used.exists(id));
+      used[id] = 1'b1;
+      ids.push_back(id);
+    end
+    return ids;
+  endfunction
+
   // Four IDs on each of two homes half a bank apart, in every bank. Every window fills, none overflows.
   function automatic id_queue_t clustered_ids(logic [31:0] seed, int slot);
     id_queue_t ids;
@@ -469,7 +513,10 @@ module tca_tile_tb;
     end
     entry.chunk_low = blocks;
     entry.chunk_high = blocks;
-    if (!exact) begin
+    if (fixed_chunks.exists(entry.a)) begin
+      entry.chunk_low = fixed_chunks[entry.a];
+      entry.chunk_high = fixed_chunks[entry.a];
+    end else if (!exact) begin
       if (entry.a_length > blocks)
         entry.chunk_high = entry.a_length;
       if (entry.a_length <= CHUNK_IDS && block_must_spill(entry.a_base, entry.a_length, seed))
@@ -1357,6 +1404,8 @@ module tca_tile_tb;
     int home;
     int bank;
     int slot;
+    int banks[4];
+    int uppers[4];
 
     serial_mode = 1'b1;
     latency_min = 1;
@@ -1386,6 +1435,22 @@ module tca_tile_tb;
       run_edge(crowded, make_vertex(mixed_ids(20, crowded, 60, 50)));
     end
     run_edge(crowded, make_vertex(mixed_ids(40, crowded, 60, 50)));
+
+    // Exact slot of every hash value on every lane
+    // The free entry is first in the window in one layout and last in the other. A slot moved either
+    // way meets a full window in one of them, and the spill takes a second chunk.
+    for (int free_offset = 0; free_offset <= 3; free_offset += 3) begin
+      for (int step = 0; step < 32; step++) begin
+        bank = random_below(8);
+        for (int field = 0; field < 4; field++) begin
+          banks[field] = (bank + 3 * field) % 8;
+          uppers[field] = (step + 8 * field) % 32;
+        end
+        crowded = make_vertex(window_ids(cfg_seed, banks, uppers, free_offset));
+        fixed_chunks[crowded] = 1;
+        run_edge(crowded, make_vertex(mixed_ids(12, crowded, 50, 60)));
+      end
+    end
 
     // Spilled IDs going back in while the rest of the list streams in with no gap
     latency_min = 0;
