@@ -335,7 +335,9 @@ Ordering and conflicts
   tile's queue is full holds ``cmd_ready`` low, and every command behind it
   waits.
 * Results. Count results of one tile leave in descriptor order. The order
-  between tiles is free. Register read data and error results leave in command
+  between tiles is free, except that a column merges the results of its two
+  tiles round robin, so while ``res_ready`` is high a result of one tile waits
+  behind at most one result of the other tile of its column. Register read data and error results leave in command
   order among themselves, and are not ordered against count results.
 * Seed. A ``SEED`` write reaches every tile within 8 cycles of its command
   handshake. A tile samples the seed when it accepts a descriptor, so the edge

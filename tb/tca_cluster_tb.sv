@@ -9,6 +9,8 @@ module tca_cluster_tb;
   localparam int RESET_GRACE = 8;
   localparam int SEED_DELAY = 8;
   localparam int QUEUE_DEPTH = 128;
+  localparam int MERGE_READY = 40;
+  localparam int MERGE_PASSES = 6;          // one at the merge, the rest buffered past it
 
   localparam logic [31:0] ID_VALUE = 32'h5443_4131;
   localparam logic [31:0] SEED_RESET = 32'h9E37_79B9;
@@ -131,6 +133,7 @@ module tca_cluster_tb;
     int serial;
     longint sent;
     longint accepted_by;          // latest cycle by which the tile has taken it
+    longint probed_at;            // final beat of b's list, or -1
   } edge_t;
 
   typedef struct {
@@ -170,6 +173,7 @@ module tca_cluster_tb;
   int latency_min = 0;
   int latency_max = 0;
   bit hold_results = 1'b0;
+  int res_open_period = 0;      // res_ready high one cycle in this many
   bit junk_fields = 1'b0;
 
   // COMMAND STREAM
@@ -188,6 +192,8 @@ module tca_cluster_tb;
   bit result_waiting = 1'b0;
   logic [63:0] result_beat = '0;
   edge_t edge_expect [TILES][$];
+  bit merge_check = 1'b0;
+  int passed_over [TILES];
   int edges_done = 0;
   int edge_chunks [int];
   bit edge_arrived [int];
@@ -422,6 +428,128 @@ module tca_cluster_tb;
     return vertex;
   endfunction
 
+  // Keys of wanted are a bank and slot (bank * ENTRIES + slot) or, from
+  // HASH_KEY up, a whole hash value. IDs are drawn until every key has its
+  // count, and only the chosen ones are marked as used.
+  localparam int HASH_KEY = 1024;
+
+  function automatic void draw_ids(logic [31:0] seed, int wanted [int], output logic [23:0] ids [$]);
+    int left;
+    int key;
+    logic [23:0] id;
+    ids.delete();
+    left = 0;
+    foreach (wanted[k]) begin
+      left += wanted[k];
+    end
+    while (left > 0) begin
+      do begin
+        id = 24'($urandom());
+      end while (id == '0 || id_used.exists(id));
+      key = hash_place(id, seed);
+      if (!wanted.exists(key) || wanted[key] == 0) begin
+        key = HASH_KEY + int'(hash(id, seed));
+      end
+      if (wanted.exists(key) && wanted[key] > 0) begin
+        wanted[key]--;
+        left--;
+        id_used[id] = 1'b1;
+        ids.push_back(id);
+      end
+    end
+  endfunction
+
+  // Four IDs at each of the home slots first_slot, first_slot + 4 and
+  // first_slot + 8 of the given banks. The windows fill every entry of those
+  // banks without overlapping, so every insert order fits.
+  function automatic logic [23:0] grouped_vertex(logic [31:0] seed, int first_slot, int first_bank, int banks);
+    int wanted [int];
+    logic [23:0] ids [$];
+    logic [23:0] vertex;
+    for (int b = first_bank; b < first_bank + banks; b++) begin
+      for (int s = first_slot; s < ENTRIES; s += 4) begin
+        wanted[b * ENTRIES + s] = 4;
+      end
+    end
+    draw_ids(seed, wanted, ids);
+    vertex = fresh_id();
+    set_list(vertex, ids);
+    return vertex;
+  endfunction
+
+  // In every bank a lone ID of slot 0 sits beside four of slot 1. It fits
+  // only in entry 0, so a slot computed one too high on its lane spills. The
+  // lone IDs have a slot field (hash bits 7:3) of 1 or 2, which at E = 12 is
+  // one bit away from slot 1, and they go to one lane in the first 8 beats.
+  function automatic logic [23:0] lane_vertex(logic [31:0] seed, int lane);
+    int wanted [int];
+    logic [23:0] lone [$];
+    logic [23:0] group [$];
+    logic [23:0] ids [$];
+    logic [23:0] vertex;
+    for (int b = 0; b < 8; b++) begin
+      wanted[HASH_KEY + ((1 + b % 2) << 3) + b] = 1;
+    end
+    draw_ids(seed, wanted, lone);
+    wanted.delete();
+    for (int b = 0; b < 8; b++) begin
+      wanted[b * ENTRIES + 1] = 4;
+    end
+    draw_ids(seed, wanted, group);
+    lone.shuffle();
+    group.shuffle();
+    for (int i = 0; i < 40; i++) begin
+      ids.push_back((i % 4 == lane && lone.size() > 0) ? lone.pop_front() : group.pop_front());
+    end
+    vertex = fresh_id();
+    set_list(vertex, ids);
+    return vertex;
+  endfunction
+
+  // Three IDs of home slot 0 and one of slot 3 share the first beat, and a
+  // fourth of slot 0 follows alone on lane 0. A round-robin arbiter grants
+  // lane 3 before it grants lane 0 a second time, so the slot 3 ID takes
+  // entry 3 and exactly one slot 0 ID spills, whatever the arbiter's state.
+  function automatic logic [23:0] arbiter_vertex(logic [31:0] seed, int bank);
+    int wanted [int];
+    logic [23:0] home [$];
+    logic [23:0] later [$];
+    logic [23:0] ids [$];
+    logic [23:0] vertex;
+    wanted[bank * ENTRIES] = 4;
+    draw_ids(seed, wanted, home);
+    wanted.delete();
+    wanted[bank * ENTRIES + 3] = 1;
+    draw_ids(seed, wanted, later);
+    ids = '{home[0], home[1], home[2], later[0], home[3]};
+    vertex = fresh_id();
+    set_list(vertex, ids);
+    return vertex;
+  endfunction
+
+  // Probe list holding each ID of the vertex with the given chance, mixed
+  // with IDs of the universe.
+  function automatic logic [23:0] probe_vertex(logic [23:0] vertex, int keep_percent);
+    logic [23:0] ids [$];
+    logic [23:0] probe;
+    logic [23:0] extra;
+    bit taken [logic [23:0]];
+    for (int i = 0; i < list_size(vertex); i++) begin
+      if ($urandom_range(99, 0) < keep_percent) begin
+        ids.push_back(list_id(vertex, i));
+      end
+      extra = universe[$urandom_range(universe.size() - 1, 0)];
+      if (i % 3 == 0 && !taken.exists(extra)) begin
+        taken[extra] = 1'b1;
+        ids.push_back(extra);
+      end
+    end
+    ids.shuffle();
+    probe = fresh_id();
+    set_list(probe, ids);
+    return probe;
+  endfunction
+
   function automatic int intersection(logic [23:0] a, logic [23:0] b);
     bit member [logic [23:0]];
     int count;
@@ -534,6 +662,7 @@ module tca_cluster_tb;
         record.serial = item.serial;
         record.sent = cycle;
         record.accepted_by = 64'h7FFF_FFFF_FFFF_FFFF;
+        record.probed_at = -1;
         edge_expect[tile].push_back(record);
         used_since_clear[tile] = 1'b1;
       end
@@ -589,6 +718,7 @@ module tca_cluster_tb;
     bit must_reuse;
     logic [31:0] seed;
     logic [23:0] probed;
+    int partner;
 
     if (edge_expect[tile].size() == 0) begin
       fail($sformatf("count result for tile %0d with no edge outstanding (0x%016h)", tile, beat));
@@ -606,6 +736,20 @@ module tca_cluster_tb;
     end
     if (count != item.count) begin
       fail($sformatf("tile %0d edge tag 0x%0h count %0d, expected %0d", tile, item.tag, count, item.count));
+    end
+
+    // Round-robin merge of the column's two tiles. Once the partner's oldest
+    // edge has had its final beat for MERGE_READY cycles, its result waits at
+    // the merge, where at most one result of this tile goes ahead of it.
+    if (merge_check) begin
+      partner = tile ^ 4;
+      passed_over[tile] = 0;
+      if (edge_expect[partner].size() > 0 && edge_expect[partner][0].probed_at >= 0 && edge_expect[partner][0].probed_at + MERGE_READY <= cycle) begin
+        passed_over[partner]++;
+        if (passed_over[partner] > MERGE_PASSES) begin
+          fail($sformatf("tile %0d result waited behind %0d results of tile %0d", partner, passed_over[partner], tile));
+        end
+      end
     end
 
     known = seed_certain(item, cycle);
@@ -838,6 +982,14 @@ module tca_cluster_tb;
         end
         else begin
           beats_since_clear[t]++;
+          if (beat.data[25] && beat.data[26]) begin
+            foreach (edge_expect[t][i]) begin
+              if (edge_expect[t][i].probed_at < 0 && edge_expect[t][i].b == request_queue[t][0].vertex) begin
+                edge_expect[t][i].probed_at = cycle;
+                break;
+              end
+            end
+          end
           if (beat.data[25]) begin
             void'(request_queue[t].pop_front());
           end
@@ -865,7 +1017,7 @@ module tca_cluster_tb;
     blocked_cycles = (cmd_valid && !cmd_ready) ? blocked_cycles + 1 : 0;
 
     // Result and request sinks
-    res_ready = !hold_results && !stall(res_stall_pct);
+    res_ready = !hold_results && !stall(res_stall_pct) && (res_open_period == 0 || cycle % res_open_period == 0);
     req_ready = !stall(req_stall_pct);
 
     // Read stream sources
@@ -1200,6 +1352,7 @@ module tca_cluster_tb;
   // RUN QUEUE_FULL
   task automatic run_queue_full();
     logic [23:0] vertices [$];
+    logic [31:0] seeds [$];
     int last_serial;
     int accepted;
     make_universe(256);
@@ -1235,6 +1388,21 @@ module tca_cluster_tb;
     wait_edge(last_serial);
     wait_idle();
     void'(read_register(REG_STATUS, STATUS_IDLE, '1));
+    check_counters();
+
+    // Both tiles of every column waiting on a slow result stream
+    seeds.push_back(SEED_RESET);
+    res_stall_pct = 0;
+    res_open_period = 32;
+    merge_check = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      for (int t = 0; t < TILES; t++) begin
+        void'(send_edge(t, spread_vertex(12, seeds), random_vertex(16)));
+      end
+    end
+    wait_idle();
+    merge_check = 1'b0;
+    res_open_period = 0;
     check_counters();
   endtask
 
@@ -1304,7 +1472,7 @@ module tca_cluster_tb;
         void'(send_edge(t, vertices[t], vertices[t + 8]));
         void'(send_edge(t, vertices[t + 1], vertices[t + 3]));
       end
-      stale_inject[t] = t + 1;
+      stale_inject[t] = 513 + t;  // past bit 9 of STALE
     end
     check_counters();
     write_register(REG_CTRL, 32'd4);
@@ -1496,6 +1664,8 @@ module tca_cluster_tb;
     int spilled [2];
     logic [23:0] tight [TILES];
     int full_table [TILES];
+    int placed [$];
+    int contested [$];
     make_universe(1024);
     seeds.push_back(SEED_RESET);
     tiles[0] = 4;
@@ -1606,6 +1776,39 @@ module tca_cluster_tb;
     wait_idle();
     for (int t = 0; t < TILES; t++) begin
       expect_equal($sformatf("tile %0d chunks of %0d IDs in exactly filled windows", t, CHUNK_IDS / 4 * 4), edge_chunks[full_table[t]], 1);
+    end
+
+    // Placement on every tile, bank and lane
+    for (int t = 0; t < TILES; t++) begin
+      logic [23:0] vertex;
+      for (int first_slot = 0; first_slot < 4; first_slot++) begin
+        for (int half = 0; half < 2; half++) begin
+          vertex = grouped_vertex(SEED_RESET, first_slot, 4 * half, 4);
+          placed.push_back(send_edge(t, vertex, probe_vertex(vertex, 100)));
+        end
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        vertex = lane_vertex(SEED_RESET, lane);
+        placed.push_back(send_edge(t, vertex, probe_vertex(vertex, 100)));
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        vertex = arbiter_vertex(SEED_RESET, bank);
+        contested.push_back(send_edge(t, vertex, probe_vertex(vertex, 100)));
+      end
+
+      // Spill buffer wrapping. Only about half of the pile is probed, so a lost
+      // spill and a spill replayed twice cannot cancel in the count.
+      for (int k = 0; k < 2; k++) begin
+        vertex = crowded_vertex(48, SEED_RESET);
+        void'(send_edge(t, vertex, probe_vertex(vertex, 50)));
+      end
+    end
+    wait_idle();
+    foreach (placed[i]) begin
+      expect_equal($sformatf("chunks of edge %0d, whose windows fit in any order", placed[i]), edge_chunks[placed[i]], 1);
+    end
+    foreach (contested[i]) begin
+      expect_equal($sformatf("chunks of edge %0d, with one spill by round robin", contested[i]), edge_chunks[contested[i]], 2);
     end
 
     // A clear while other tiles work
