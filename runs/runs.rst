@@ -62,5 +62,18 @@ tile views and the SRAM's typical-only model, so they are estimates.
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and
 ``bench_port_to_count_cycles`` 7; the cluster bench passes 13 of 13 with 3,143.
-The tile's mutants pass (4 survivors); the cluster's catch 24 of 30, which is
-listed in the pending file.
+The first mutant runs at 5b31079 caught 26 of 30 in the tile and 24 of 30 in
+the cluster (26 needed). The benches then gained crafted tables that fill bank
+windows exactly on every tile and lane, a bound on the column's result merge
+and STALE counts past bit 9. At 13ef5fc the tile catches 28 of 30 over all
+modules and 19 of 20 in control logic, and the cluster 30 of 30 and 19 of 20.
+
+Survivors left:
+
+* tile 18 (``!rd_ready`` in ``cut_now``), 23 (``held + ready_q == 8`` in
+  ``lane_credit``) and 103 (``&replay_credit`` in ``replay_take``). Each was
+  argued by hand to change no output, and bound monitors on every bench run
+  with seeds 1 to 3 never saw the deciding condition. A SymbiYosys proof of 18
+  and 103 did not finish in 15 minutes, so they are not proved.
+* cluster control mutant 102 (``drained`` stuck at 1 in ``cut_now``), not yet
+  worked on.

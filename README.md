@@ -47,6 +47,8 @@ Closed at this commit:
 - the Python reference model and its 59 tests
 - the RTL of both levels, hand-written, at full size
 - both benches: every run passes at both levels under `signoff run --only lock,design,bench`
+- the mutant check at both levels: 28 of 30 and 19 of 20 caught in the tile,
+  30 of 30 and 19 of 20 in the cluster
 - constraints for `func`, `shift` and `capture` at both levels
 - the flow through detailed placement at both levels, with scan inserted and
   stitched, and the floorplan check on the tile
@@ -56,8 +58,11 @@ Open (misses that were measured are listed with their figures in
 
 - clock trees, routing, GDS, the tile's abstract from the routed tile, and every
   sign-off check after layout
-- the cluster's mutant check catches 24 of 30 (26 needed), listed in
-  `signoff/pending`; the tile's passes with 4 survivors still to be answered
+- mutant survivors: three in the tile (argued by hand to change no output, not
+  proved) and one control mutant at the cluster, see runs/runs.rst
+- some older cluster-bench probe lists can hold an ID twice, which the
+  interface forbids; counts stay consistent, but those lists are not legal
+  fabric data
 - coverage, gate-level simulation, the scan shift simulation, the four-state
   reset simulation, flat timing, group skew, IR in both modes and the BIST
   simulation on the final netlist
