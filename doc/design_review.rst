@@ -132,14 +132,16 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
      - medium
      - ``scan_phase``, a registered output on the west edge, is high in each
        cycle that begins with a group 0 edge.
-     - cluster scan_modes, which checks ``scan_phase`` against the group
-       clocks, and the ``shift`` constraints, which time it
+     - cluster scan_modes, which checks the period of ``scan_phase`` and the
+       capture announcement at the ports, and the constraints of every mode,
+       which time it
    * - S4
      - The ``scan_en`` transition between shift and capture is timed in no
        mode, because case analysis holds ``scan_en`` in each.
      - medium
-     - The sequencer keeps every group gate closed for 4 cycles around each
-       change of the internal scan enable.
+     - The sequencer stops shifting only at the end of a round of four groups
+       and keeps every group gate closed for 4 cycles around each change of
+       the internal scan enable.
      - assertion in the sequencer, cluster scan_modes, and a timing check of
        ``scan_en`` and the hold register to every scan flop and clock gate
        without case analysis (after layout, not built yet)
