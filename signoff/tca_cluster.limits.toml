@@ -80,3 +80,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_tile_probes_per_kcycle"
 min = 3000
+
+# OUTLINE
+# Tiles square at 54% utilization in two rows of four, channels under 12 um,
+# and the spine between the rows.
+[[goal]]
+figure = "die_area_um2"
+max = 121000

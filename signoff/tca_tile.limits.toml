@@ -28,3 +28,9 @@ min = 3000
 [[goal]]
 figure = "bench_port_to_count_cycles"
 max = 8
+
+# OUTLINE
+# Square at 54% utilization of the final cells at ENTRIES_PER_BANK 12.
+[[goal]]
+figure = "die_area_um2"
+max = 9550

@@ -12,14 +12,16 @@ set swapped [scan_swap_flops $block [[$block findBTerm $scan_enable_port] getNet
 puts "scan swap: $swapped flops"
 
 # DIE SIZE
-# Core side = sqrt(scan netlist area x placed growth / utilization), in whole pairs of rows.
+# Utilization is every cell but fillers over the core, on the final database.
+# Core side = sqrt(scan netlist area x final growth / utilization), rounded down
+# to whole pairs of rows, so the final figure lands at or up to 0.6 points above it.
 set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 set row_pair 0.54
-set core_side [expr {ceil(sqrt($cell_area * $placed_area_growth / $core_utilization) / $row_pair) * $row_pair}]
+set core_side [expr {floor(sqrt($cell_area * $final_area_growth / $core_utilization) / $row_pair) * $row_pair}]
 set die_side [expr {$core_side + 2 * $core_margin}]
 puts [format "floorplan: scan netlist area %.1f um2, core side %.2f um, die side %.2f um" $cell_area $core_side $die_side]
 

@@ -1,6 +1,7 @@
 # FLOORPLAN
 set core_utilization 0.54
 set placed_area_growth 1.02 ;# placed cell and tap area over the scan netlist's, measured at placement
+set final_area_growth 1.073 ;# final cell and tap area over the scan netlist's, measured on the routed tile
 set core_margin 1.08
 set site asap7sc7p5t
 set pin_layer M5
