@@ -205,6 +205,9 @@ foreach group {0 1 2 3} {
   puts [format "clock tree: group %d, %d chain buffers, column registers %.1f ps, tile registers %.1f ps (%d of %d sinks timed)" \
     $group [expr {[dict get $chain_heads $group] + 1}] $core_mean $tile_mean $timed [llength $sinks]]
 }
+
+source flow/cluster/clock_balance.tcl
+balance_clock_tree tree {estimate_parasitics -placement}
 report_clock_skew -setup
 report_clock_skew -hold
 detailed_placement

@@ -34,7 +34,7 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+repair_design -max_wire_length 120 -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 # Hold was repaired with the tree. A second hold repair here ran single-threaded for over 15 minutes without
 # finishing its first pass, so what the routes leave is taken up by the routed database's ECO.

@@ -99,7 +99,7 @@ foreach receiver {0 1 2 3} {
 # STITCHING
 # Each segment of a chain is listed with its group, so lockup latches can be
 # put where the group changes.
-set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+set lockup_master [[ord::get_db] findMaster DHLx1_ASAP7_75t_R]
 set chains {}
 set ports {}
 set lockups 0
@@ -125,7 +125,11 @@ foreach group {0 1 2 3} {
   lappend ports [list $scan_in $scan_out]
 
   # The latch is clocked by the launching group and is transparent while that
-  # clock is low, so the next group's edge samples data held from the last one.
+  # group's 0.5 ns pulse is high. Data passes with the launching edge, so the
+  # 1 to 3 ns up to the capturing group's edge stay whole, and the latch holds
+  # it from the pulse's end to the launching group's next edge, past the capture.
+  # A latch open while the clock is low passed data only at the pulse's end,
+  # which left 0.5 ns from group 3 to group 0.
   for {set s 1} {$s < [llength $segments]} {incr s} {
     set launch_group [lindex $segments [expr {$s - 1}] 0]
     set launch [lindex $segments [expr {$s - 1}] 1 end]
@@ -150,9 +154,16 @@ global_connect
 file mkdir $::env(CLUSTER_BUILD)/scan
 scan_write_order $::env(CLUSTER_BUILD)/scan/chains.txt $chains $ports
 
+# PORT BUFFERS
+# Every port meets one buffer at the die edge, so the budgets see a known driver and load. The clock port is left
+# to the tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # REPAIR
+# Nets along the spine run up to 400 um, so repeaters go in every 120 um ahead of the slew repair that routing
+# would otherwise leave to the ECO.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length 120 -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 
 # DETAILED PLACEMENT

@@ -47,7 +47,7 @@ set scan_flop_master SDFH*
 set scan_input_pin SI
 set scan_output_pin QN
 set clock_pin CLK
-set lockup_master DLL*_ASAP7_75t_* ;# repair may upsize the latch
+set lockup_master {D[HL]Lx*_ASAP7_75t_*} ;# repair may upsize the latch
 set lockup_input_pin D
 set lockup_output_pin Q
 set group_gate_pattern {^u_column_([0-3])\.u_group_gate\.u_icg$}

@@ -1,0 +1,173 @@
+# CLOCK BALANCE
+# Every clock leaf of the core clock is brought within half a buffer stage of the latest one, the tiles' registers
+# counted one insertion delay behind their clock pins. The four group trees then match each other, each group's
+# skew stays within its leaves' own spread, and every port register lands near the mean. A leaf is padded ahead of
+# its driver, so the new buffer drives one pin and the leaf keeps its slew.
+#
+# The caller runs balance_clock_tree with propagated clocks and parasitics for the tree (estimates at the tree
+# stage, extracted ones on the routed database), and legalises the new buffers after it.
+
+set balance_buffers_by_load {4 BUFx4_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L 1000000 BUFx12_ASAP7_75t_L} ;# most pins driven, cell
+set balance_tolerance 10.0 ;# ps, half a padding stage at the slow corner
+set balance_rounds 12
+
+set view [open $::env(TILE_VIEWS)/tca_tile_slow.lib]
+set view_text [read $view]
+close $view
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view_text -> balance_tile_insertion]} {
+  error "clock balance: no max_clock_tree_path in the tile's slow view"
+}
+unset view_text
+
+proc balance_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc balance_arrival {iterm} {
+  set times [::clock_arrival::at_vertex [lindex [[balance_pin $iterm] vertices] 0] rise]
+  if {![dict exists $times clk slow]} { return "" }
+  return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+# Clock pins below the clk port, through buffers and clock gates, each with the net it sits on and its group.
+proc balance_sinks {block} {
+  set sinks {}
+  set queue [list [list [[$block findBTerm clk] getNet] ""]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net group
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      if {[string match BUF* $master_name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend queue [list $output $group] }
+      } elseif {[string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set inner $group
+        regexp {^u_column_([0-3])\.u_group_gate\.u_icg$} [$inst getName] -> inner
+        lappend queue [list [[$inst findITerm GCLK] getNet] $inner]
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$master isBlock]} {
+        if {[$master getName] eq "tca_tile" && [[$iterm getMTerm] getName] ne "clk"} continue
+        lappend sinks [list $iterm $net $group]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean arrival of each leaf net's sinks, in ps at the slow corner.
+proc balance_leaves {sinks} {
+  global balance_tile_insertion
+  set leaves {}
+  foreach sink $sinks {
+    lassign $sink iterm net group
+    set arrival [balance_arrival $iterm]
+    if {$arrival eq ""} { error "clock balance: no clock arrival at [[$iterm getInst] getName]" }
+    if {[[[$iterm getInst] getMaster] getName] eq "tca_tile"} {
+      set arrival [expr {$arrival + $balance_tile_insertion}]
+      set key [list tile $iterm]
+    } else {
+      set key [list net $net]
+    }
+    dict lappend leaves $key [list $iterm $arrival $group]
+  }
+  return $leaves
+}
+
+proc balance_mean {members} {
+  set total 0.0
+  foreach member $members { set total [expr {$total + [lindex $member 1]}] }
+  return [expr {$total / [llength $members]}]
+}
+
+proc balance_report {label leaves} {
+  set groups {}
+  foreach {key members} $leaves {
+    foreach member $members {
+      dict lappend groups [expr {[lindex $member 2] eq "" ? "root" : [lindex $member 2]}] [lindex $member 1]
+    }
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set values [dict get $groups $group]
+    set total 0.0
+    foreach value $values { set total [expr {$total + $value}] }
+    puts [format "clock balance: %s, group %s, %d sinks, arrival %.1f to %.1f ps, mean %.1f ps" $label $group \
+      [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$total / [llength $values]}]]
+  }
+}
+
+# The pin that a padding buffer goes in front of: the leaf driver's input where the leaf holds sinks only,
+# otherwise the leaf's sinks themselves.
+proc balance_pad_pins {key members} {
+  lassign $key kind object
+  if {$kind eq "tile"} { return [list $object] }
+  set driver ""
+  set only_sinks 1
+  foreach iterm [$object getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [lsearch -exact [lmap member $members {lindex $member 0}] $iterm] < 0} {
+      set only_sinks 0
+    }
+  }
+  if {$only_sinks && $driver ne ""} {
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match BUF* $name]} { return [list [$inst findITerm A]] }
+    if {[string match ICG* $name] && ![string match u_column_*.u_group_gate.u_icg [$inst getName]]} {
+      return [list [$inst findITerm CLK]]
+    }
+  }
+  return [lmap member $members {lindex $member 0}]
+}
+
+proc balance_clock_tree {label refresh} {
+  global balance_buffers_by_load balance_tolerance balance_rounds balance_buffers
+  set block [ord::get_db_block]
+  set sinks [balance_sinks $block]
+  set balance_buffers 0
+  for {set round 0} {$round <= $balance_rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set leaves [balance_leaves $sinks]
+    # The target is the latest leaf before padding, so a leaf that overshoots does not pull every other one along.
+    if {$round == 0} {
+      set target -1e9
+      foreach {key members} $leaves { set target [expr {max($target, [balance_mean $members])}] }
+      balance_report "$label before" $leaves
+    }
+
+    set early {}
+    foreach {key members} $leaves {
+      if {$target - [balance_mean $members] > $balance_tolerance} { lappend early $key $members }
+    }
+    set latest -1e9
+    foreach {key members} $leaves {
+      set mean [balance_mean $members]
+      if {$mean > $latest} {
+        set latest $mean
+        set latest_sink [[lindex $members 0 0] getInst]
+      }
+    }
+    puts [format "clock balance: %s round %d, target %.1f ps, latest leaf %.1f ps at %s, %d of %d leaves early" $label \
+      $round $target $latest [$latest_sink getName] [expr {[llength $early] / 2}] [expr {[llength $leaves] / 2}]]
+    if {![llength $early] || $round == $balance_rounds} break
+
+    foreach {key members} $early {
+      set pins [balance_pad_pins $key $members]
+      set net [[lindex $pins 0] getNet]
+      lassign [[lindex $pins 0] getAvgXY] found x y
+      set name "clock_balance_${label}_${balance_buffers}"
+      foreach {most cell} $balance_buffers_by_load {
+        if {[llength $pins] <= $most} break
+      }
+      insert_buffer -buffer_cell $cell -load_pins [lmap iterm $pins {balance_pin $iterm}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+      incr balance_buffers
+    }
+    if {$refresh ne ""} { eval $refresh }
+  }
+  balance_report "$label after" $leaves
+  puts "clock balance: $label, $balance_buffers buffers added"
+}
