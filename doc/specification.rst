@@ -463,57 +463,262 @@ Scan chains
   and chain k of tile g+4. Chains 32 to 35 are the central logic of groups 0
   to 3.
 * A top chain that must cross groups to stay balanced goes only from a later
-  phase to an earlier one, through a lockup latch that is transparent while the
-  launching clock is low. Data launched by a later group is captured at the
-  earlier group's next edge, 1 to 3 ns later. Data launched by an earlier group
-  would be captured later in the same rotation and move two flops in one
-  shift.
+  phase to an earlier one, through a lockup latch (DHLx1) on the launching
+  group's clock that is transparent while that clock's 0.5 ns pulse is high.
+  Data launched by a later group passes the latch with the launching edge and
+  is captured at the earlier group's next edge, 1 to 3 ns later. The latch
+  holds it from the end of the pulse to the launching group's next edge, past
+  the capture. Data launched by an earlier group would be captured later in
+  the same rotation and move two flops in one shift.
+* The plan had this latch transparent while the launching clock is low. It then
+  opened only at the end of the pulse, which left 0.5 ns from group 3 to
+  group 0, and the first layout missed shift setup through it by 29 ps. The
+  pair chains' latches stay transparent while their clock is low, since both
+  tiles of a pair are on one group and the capture is 4 ns later.
 * The flow writes the chain order file with the order and polarity of every
   chain. A script traces every chain and fails on any other crossing.
 
-Chain lengths move with E. A tile holds about 200E + 2,800 flops, 6,000 at
-E = 16 (estimate). A tile chain is an eighth of that and a pair chain a
-quarter, about 1,300, 1,500 and 1,900 flops at E = 12, 16 and 24. The top chains
-stay near 1,225 (estimate). Balance is therefore held at each level, and the
-chain script reports the longest cluster chain, which sets the shift length.
+Chain lengths move with E, because each step of E adds about 200 flops to a
+tile. At E = 12 the tile has 5,953 flops and its chains hold 744 or 745 each, so
+a pair chain holds about 1,490. The top has 7,763 flops, of which the 20 of the
+clock control are not scanned, and its four chains hold 1,935 or 1,936 each.
+The top chains are therefore the longest and set the shift length, until the
+pair chains pass them from E = 21. Balance is held at each level, and the chain
+script reports the longest cluster chain.
 
 Floorplan and sizes
 -------------------
 
+The statement of work estimated about 25,000 cells a tile and 14,000 at the
+top. The synthesized netlists are larger, even at the smallest accepted
+``ENTRIES_PER_BANK``, so the sizes planned here are measured at E = 12 on the
+netlists and databases of the first full pass (flow at commit 348d738). Cell
+counts leave out taps and fillers unless a row names them.
+
+Tile size
+~~~~~~~~~
+
+A flop belongs to a unit by its instance name, and the 15 flops that synthesis
+renames take the unit of the registers they feed. The synthesized netlist is
+flat, so every other cell is counted with the unit whose registers its output
+reaches, through any depth of logic. A cell whose output reaches registers of
+more than one unit is counted as shared, one that reaches only output ports as
+port logic, and the clock tree apart. The hash logic therefore counts with the
+lane FIFOs, which capture the hash, and the comparators with the banks, which
+register the hit.
+
+.. list-table:: Tile cells by unit, E = 12
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - cells at synthesis
+     - cells placed
+     - cells final
+   * - banks, 8 x 12 entries of 25 bits, with 96 clock gates
+     - 2,856
+     - 8,763
+     - 8,778
+     - 10,027
+   * - lane FIFOs and their hash logic
+     - 1,248
+     - 8,372
+     - 7,909
+     - 8,030
+   * - spill buffer
+     - 1,012
+     - 7,333
+     - 6,243
+     - 6,265
+   * - crossbar and arbiters
+     - 264
+     - 1,234
+     - 1,135
+     - 1,159
+   * - stream input
+     - 110
+     - 541
+     - 618
+     - 624
+   * - count
+     - 36
+     - 177
+     - 175
+     - 181
+   * - edge controller
+     - 427
+     - 1,926
+     - 1,991
+     - 2,032
+   * - shared between units
+     - 0
+     - 689
+     - 683
+     - 683
+   * - port logic
+     - 0
+     - 64
+     - 267
+     - 267
+   * - clock tree
+     - 0
+     - 0
+     - 0
+     - 1,252
+   * - total
+     - 5,953
+     - 29,099
+     - 27,799
+     - 30,520
+   * - taps
+     -
+     - 0
+     - 1,214
+     - 1,214
+
+The scan swap replaces each flop with a scan flop of its own, so the cell count
+stays and the area grows. Placement removes 3,171 buffers of the synthesized
+netlist and adds 1,522 repair buffers and 349 port buffers. The clock tree and
+hold repair then add 1,252 and 1,467 cells. Every hold buffer sits on a scan
+path into an SI pin, and 1,249 of them lead into bank registers, mostly the
+clock-gated entries.
+
+.. list-table:: Tile totals by stage
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - cell area (um²)
+     - with taps (um²)
+   * - synthesis
+     - 29,099
+     - 4,161.3
+     -
+   * - scan swap, the floorplan's netlist
+     - 29,099
+     - 4,595.3
+     - 4,630.7
+   * - detailed placement
+     - 27,799
+     - 4,577.1
+     - 4,612.5
+   * - final, routed and filled
+     - 30,520
+     - 4,896.5
+     - 4,931.9
+
 Tile outline
 ~~~~~~~~~~~~
 
-The tile is square at 54% utilization. Its side is
-:math:`s = \sqrt{(F a_f + C a_c) / 0.54}`, where F flops of area
-:math:`a_f` and C other cells of mean area :math:`a_c` make up the placed
-cells. The estimate is 25,000 cells, of which F = 6,000 flops.
+Tile utilization is the area of every cell except fillers, taps included, over
+the core area, measured on the final (routed and filled) database. The tile is
+square at 54%. We derive its side from the scan netlist's cell area
+:math:`A_s`, which the floorplan stage measures, and from the growth :math:`g`
+of that area up to the final database:
 
-.. list-table::
-   :header-rows: 1
+.. math::
 
-   * - item
-     - flops at E = 16 (estimate)
-   * - banks, 8 x E entries of 25 bits
-     - 3,200
-   * - lane FIFOs, 4 x 8 entries of 33 bits
-     - 1,056
-   * - spill buffer, 32 x 24 bits
-     - 768
-   * - port, hash stage, bank request and hit registers
-     - 400
-   * - count, result, controller, descriptor and fetch registers
-     - 600
+   c = \left\lfloor \frac{\sqrt{A_s\,g / 0.54}}{0.54} \right\rfloor \times 0.54,
+   \qquad d = c + 2 \times 1.08
 
-With :math:`a_f` = 0.3645 um² (SDFHx1 after scan insertion) and
-:math:`a_c` about 0.075 um² (NAND2x1 0.087, INVx1 0.044, XOR2xp5 0.131), the
-cell area is about 3,600 um² and s is about 82 um. The plan's 80 um
-corresponds to a mean cell area of 0.138 um². Both are estimates until the
-first synthesis and placement give the real cell count and area.
+where c is the core side, rounded down to whole pairs of rows (0.54 um), and d
+the die side, with the 1.08 um core margin on each side. The first pass
+measured :math:`A_s` = 4,595.3 um² and 4,931.9 um² of cells and taps on its
+final tile, so g = 1.073.
+
+* :math:`\sqrt{4{,}595.3 \times 1.073 / 0.54}` = 95.56 um, which rounds down
+  to 176 pairs of rows and a core side of 95.04 um.
+* The die side is 97.20 um and the die 9,447.8 um², under the outline goal of
+  9,550 um² for ``tca_tile``.
+* The expected final utilization is 4,930.8 / 95.04² = 54.6%.
+
+If the growth repeats, rounding down puts the final figure at 54% or at most
+about 0.6 points above. One more pair of rows would give a 97.74 um die of
+9,553 um², over the goal, so the goal leaves no spare pair. The formula reaches
+that pair when :math:`A_s g` exceeds 95.58² x 0.54 = 4,933.2 um², only 2.4 um²
+above the present 4,930.8 um², so a netlist that grows by 0.05% breaks the
+goal.
+
+The first pass sized its core from the area after placement, with a growth of
+1.02 and rounding up. Its 93.42 um core and 95.58 um die reached 52.9% after
+placement and 56.5% on the final database, because the clock tree and hold
+repair add about 7% to the cell area after placement.
 
 Every tile pin is on the south edge, with ``clk`` at its middle. The tile has
-373 pins, about 0.22 um of edge each. The stream input, lane FIFOs and
+373 pins, about 0.26 um of edge each. The stream input, lane FIFOs and
 arbiters sit in one region next to the pins, and the banks are placed around
 it. Tile routing uses M1 to M6, and its supply pins are M6 straps.
+
+Top size
+~~~~~~~~
+
+The top is counted in the same way on its flat synthesized netlist, where a
+tile or an SRAM ends a path as a register does. Logic that drives only tile or
+SRAM inputs counts with the registers that feed it, which are mostly those of
+the read-stream skid buffers.
+
+.. list-table:: Top cells by unit, at synthesis
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - cells
+   * - command decoder
+     - 257
+     - 742
+   * - descriptor queues: pointers, SRAM port, enqueue stage and SRAM wrappers
+     - 996
+     - 2,935
+   * - prefetch
+     - 512
+     - 1,131
+   * - read-stream skid buffers
+     - 2,072
+     - 8,968
+   * - fetch and result stages and merges
+     - 1,510
+     - 2,323
+   * - tile status and counters
+     - 960
+     - 5,093
+   * - BIST
+     - 228
+     - 1,172
+   * - column configuration, reset registers and group clock gates
+     - 144
+     - 315
+   * - request arbiter
+     - 393
+     - 1,164
+   * - result arbiter
+     - 433
+     - 1,392
+   * - register block
+     - 238
+     - 908
+   * - clock and test control
+     - 20
+     - 95
+   * - 32 lockup latches
+     - 0
+     - 32
+   * - shared between units
+     - 0
+     - 439
+   * - port logic
+     - 0
+     - 118
+   * - total, besides 8 tiles and 4 SRAMs
+     - 7,763
+     - 26,827
+
+The rows from the descriptor queues to the column configuration make up the
+four column units, 21,937 cells and 6,422 flops in all. After the scan swap the top's
+cells take 4,527.6 um². The first pass's final top has 33,767 cells and 3,394
+taps in 5,426.7 um², about a quarter of the spine's room once the SRAMs and the
+keep-out are taken out. The spine height is therefore set by the crossing wires
+and the SRAMs, as derived below, and not by cell area. With its eight tiles the
+first pass's final cluster holds 277,927 cells, against the statement's 214,000.
 
 Spine
 ~~~~~
@@ -565,15 +770,34 @@ The central units sit west and east of the keep-out.
 Die outline
 ~~~~~~~~~~~
 
-With tile side s, channels c = 8 um between tiles and between a tile and the
-spine, spine height h = 60 um and a margin m = 4 um to the die edge:
+The cluster floorplan derives the die from the tile side s:
 
-* width 4s + 3c + 2m = 360 um at s = 82
-* height 2s + 2c + h + 2m = 248 um at s = 82
+* width 4s + 5c, with channels c = 8 um between the tile columns and at both
+  ends
+* height 2s + 2c + h + 2e, with a channel c between each tile row and the
+  spine, the spine height h = 60 um, and e = 4.5 um at the north and south
+  edges, which leaves room for the south pins' M7 stubs
 
-Each micrometre of tile side adds 4 um to the width and 2 um to the height. The
-outline is fixed from the placed tile area at RTL freeze and then held by the
-die area goal.
+Each micrometre of tile side adds 4 um to the width and 2 um to the height,
+about 1,980 um² of die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile side
+     - cluster die
+     - area
+   * - 95.58 um, first pass as built
+     - 422.32 x 276.16 um
+     - 116,627.9 um²
+   * - 97.20 um, planned
+     - 428.80 x 279.40 um
+     - 119,806.7 um²
+
+The outline goals, set at RTL freeze, are a ``tca_tile`` die of at most
+9,550 um² and a ``tca_cluster`` die of at most 121,000 um². The planned cluster
+keeps 1,193 um² in hand. The cluster goal holds up to a tile side of 97.80 um
+and the tile goal up to 97.72 um, so the tile goal binds first.
 
 The north row is placed R0 and the south row MX, so every tile's pins face the
 spine. Read streams enter the south edge under their column and climb over the
@@ -591,8 +815,9 @@ pins, and M8 and M9 meshes.
 
 The cluster sits under the chip's bump array on a 50 um pitch, centred on the
 die, with sites at x = W/2 + 50i and y = H/2 + 50j. The cluster takes every site
-whose centre lies on its die, so the 422.3 x 276.2 um die as built has 9 columns
-(i = -4 to 4) and 5 rows (j = -2 to 2). Sites alternate between VDD and VSS in
+whose centre lies on its die, so both the first pass's 422.3 x 276.2 um die and
+the planned 428.8 x 279.4 um die have 9 columns (i = -4 to 4) and 5 rows
+(j = -2 to 2). Sites alternate between VDD and VSS in
 both directions, so every bump's four neighbours are of the other rail. Sites
 with i + j even are VDD (23 bumps) and the others VSS (22 bumps). Each pad is
 taken as 25 x 25 um. A bump feeds its rail on each M9 strap of that rail under
@@ -683,17 +908,20 @@ Sizing parameter
 ----------------
 
 ``ENTRIES_PER_BANK`` moves the tile's size most. It may be set from 12 to 24.
-It is set once, from the first synthesis, to the value whose placed cell count
-comes nearest 25,000 a tile, and it is never overridden at instantiation. Each
-step adds about 200 flops and 8 comparators of 24 bits to a tile, about 500
-cells (estimate). It scales the chunk length (6E) and the scan chains, and
-leaves the probe rate unchanged.
+It is set once, from the first synthesis, to the value whose cell count comes
+nearest the statement's 25,000 a tile, and it is never overridden at
+instantiation. Each step adds a 25-bit entry and its clock gate to each of the
+eight banks, 200 flops and 8 comparators of 24 bits. It scales the chunk length
+(6E) and the scan chains, and leaves the probe rate unchanged.
 
-The first synthesis of the complete RTL gave 33,022 cells at E = 16 and 29,099
-at E = 12 (ORFS synthesis at the slow corner), so the tile is built with
-E = 12, which comes nearest 25,000. A chunk then holds 72 IDs. The tile placed
-at 29,013 cells on a 95.58 um square. It stays above the planned size even at
-the smallest accepted E, and this is listed as open.
+The first synthesis gave 33,022 cells at E = 16, on the RTL before its last
+change, and 29,099 at E = 12 (ORFS synthesis at the slow corner), so the tile is
+built with E = 12, the smallest accepted value. A chunk then holds 72 IDs. On
+the frozen RTL the same synthesis gives 29,099, 30,744 and 35,986 cells at
+E = 12, 16 and 24, so a step adds about 410 cells up to E = 16 and 655 above
+it. Even at E = 12 the tile has 30,520 cells on the first pass's final
+database, 22% over the estimate, so the sizes in Floorplan and sizes are
+taken from the measured netlists.
 
 Reference model
 ---------------
@@ -836,6 +1064,6 @@ shift simulation through every chain, flat timing of both levels in every
 mode, a four-state reset simulation in which no control output is unknown
 after reset, BIST on the final netlist, and ``shift`` IR.
 
-The only figures in this note that come from a run are those of the reference
-model. The others are estimates or targets until the benches and the flow
-measure them.
+Figures that come from a run say which one, as do the reference model's and
+the sizes measured on the first full pass. The others are estimates or targets
+until the benches and the flow measure them.
