@@ -14,5 +14,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Arrays go to flip-flops before synth reshapes them, so that their flip-flops keep the RTL's indices in their names.
+export SYNTH_CANONICALIZE_TCL = $(TILE_ROOT)/flow/tile/synth_memories.tcl
+
 # LVT comes first, so flops and clock buffers are LVT.
 export ASAP7_USE_VT = LVT RVT SLVT

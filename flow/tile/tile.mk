@@ -28,7 +28,7 @@ endef
 # A stage reruns when the content of its scripts changes, not their dates, because every checkout is laid anew.
 TILE_COMMON := $(TILE_ROOT)/flow/tile/settings.tcl $(wildcard $(TILE_ROOT)/flow/common/*.tcl)
 TILE_SDC := $(wildcard $(TILE_ROOT)/constraints/tca_tile_*)
-tile_inputs_synth := $(TILE_VERILOG_FILES) $(TILE_ROOT)/flow/tile/config.mk $(TILE_SDC)
+tile_inputs_synth := $(TILE_VERILOG_FILES) $(TILE_ROOT)/flow/tile/config.mk $(TILE_ROOT)/flow/tile/synth_memories.tcl $(TILE_SDC)
 tile_inputs_floorplan := $(TILE_ROOT)/flow/tile/floorplan.tcl $(TILE_COMMON)
 tile_inputs_global_place := $(TILE_ROOT)/flow/tile/global_place.tcl $(TILE_COMMON) $(TILE_SDC)
 tile_inputs_place := $(TILE_ROOT)/flow/tile/place.tcl $(TILE_COMMON) $(TILE_SDC)
