@@ -87,6 +87,15 @@ dict for {name net} $tile_nets {
   [[$block findInst $name] findITerm clk] connect $net
 }
 
+# Each tile's clock pin gets a driver of its own beside it. The tile's timing views assume the sharp edge that this
+# gives; from the group gate across the channel the edge took up to 185 ps and added up to 33 ps to every arc.
+dict for {name net} $tile_nets {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [sta_pin $pin] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] -buffer_name clock_${name} -net_name clock_${name}_net
+}
+
 # SRAM LEAVES
 # Each SRAM takes the leaf net of its old clock net's tree whose driver is nearest to its clock pin.
 proc tree_leaves {net} {

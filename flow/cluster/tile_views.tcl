@@ -18,8 +18,11 @@ foreach family {AO OA INVBUF SIMPLE SEQ} {
 }
 
 # The clock is the only constraint. A driving cell on the clock port would be
-# counted into every arc of the model (about 25 ps), so none is set.
+# counted into every arc of the model (about 25 ps), so none is set. The port
+# takes the edge of the buffer that the cluster puts beside each tile's clock
+# pin instead, since the tile's first clock buffer follows it.
 create_clock -name clk -period 1000 [get_ports clk]
+set_input_transition 20 [get_ports clk]
 if {$::env(TILE_CLOCK_TREE)} {
   set_propagated_clock [all_clocks]
 }

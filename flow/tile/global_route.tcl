@@ -20,7 +20,9 @@ global_route -congestion_iterations $route_iterations -congestion_report_file $:
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+# Routed, a repair buffer's 53-pin net came out 20 ps over the 320 ps slew limit at the slow corner, so repair
+# aims 15% below the limits here.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
