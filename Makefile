@@ -56,7 +56,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-cluster || status=1; \
-	for target in scan-sim reset-sim bist-sim flat-timing group-clocks tile-check-final cluster-check ir-shift ir-maps; do \
+	for target in scan-sim reset-sim bist-sim flat-timing group-clocks se-settling tile-check-final cluster-check ir-shift ir-maps; do \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -142,9 +142,10 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
      - The sequencer stops shifting only at the end of a round of four groups
        and keeps every group gate closed for 4 cycles around each change of
        the internal scan enable.
-     - assertion in the sequencer, cluster scan_modes, and a timing check of
-       ``scan_en`` and the hold register to every scan flop and clock gate
-       without case analysis (after layout, not built yet)
+     - assertion in the sequencer, cluster scan_modes, and ``make
+       se-settling`` on the routed cluster, which times ``se_hold`` and the
+       scan enable tree to every scan flop, clock gate and tile with
+       ``scan_en`` free, setup at SS against the 4-cycle window and hold at FF
    * - S5
      - The IR analysis assumed one bump array a rail, twice the real bumps.
      - medium

@@ -112,12 +112,42 @@ puts [format "netlist: %d leaf instances, %d physical-only cells without a view"
 if {[llength $failures]} finish
 
 # PARASITICS
+# The cluster's SPEF must be read before the tiles'. OpenSTA adds a tile's port
+# net to the parasitics of the cluster net outside the pin, while a net read at
+# the top replaces whatever the tiles put there. In the other order every net
+# through a tile pin loses its wire on one side of the pin.
+read_spef $parasitics(cluster)
 foreach tile $tiles {
   read_spef -path $tile $parasitics(tile)
 }
-read_spef $parasitics(cluster)
-sta::with_output_to_variable report { report_parasitic_annotation }
-puts "parasitics: [join [lmap line [split [string trim $report] \n] {string trim $line}] {, }]"
+
+# A driver left without parasitics is accepted only on a net with no load,
+# such as a tree's dummy load or an unused tie cell.
+sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+set section ""
+set dangling 0
+set loaded {}
+set partial {}
+foreach line [split $report \n] {
+  if {[regexp {^Found [0-9]+ (partially )?unannotated drivers} $line -> partly]} {
+    set section [expr {$partly eq "" ? "unannotated" : "partial"}]
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  if {$section eq "partial"} {
+    lappend partial $name
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [llength [get_fanout -flat -from $pin -pin_levels 1]] == 1} {
+    incr dangling
+  } else {
+    lappend loaded $name
+  }
+}
+puts "parasitics: [llength $partial] drivers partly annotated, [llength $loaded] loaded drivers without parasitics, $dangling unloaded"
+if {[llength $partial]} { fail "[llength $partial] drivers have parasitics on part of their net only, [lrange $partial 0 3]" }
+if {[llength $loaded]} { fail "[llength $loaded] drivers of loaded nets have no parasitics, [lrange $loaded 0 3]" }
 
 # CONSTRAINTS
 # Port budgets in the SDC follow the propagated clock's mean arrival at the
@@ -125,20 +155,43 @@ puts "parasitics: [join [lmap line [split [string trim $report] \n] {string trim
 # whose trees are not built yet.
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 
-# With both test controls held low, OpenSTA passes no clock edge through the
-# group gates, whose enable is then constant, and leaves every group untimed.
-# func is therefore read with test_mode free, as in the flow's own sessions,
-# and scan_en and the internal scan enable are held low instead. That is
-# their value in func, and it leaves the group enables free.
-if {$mode eq "func"} { set ::env(CLUSTER_FLOW) 1 }
-read_sdc $sdc
-if {$mode eq "func"} {
-  set scan_enable [get_pins -of_objects [get_nets se_int] -filter "direction == output"]
-  if {[llength $scan_enable] != 1} { fail "no single driver of se_int for func" }
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 $scan_enable
-  puts "note: func is timed with test_mode free and scan_en and se_int held at 0"
+# CLOCK GATES HELD OPEN
+# The kit's ICG has one CLK to GCLK arc with no condition and two falling arcs
+# with when conditions. OpenSTA 3.1 takes the first as a default arc and
+# disables it, the only rising arc, once a condition is constant true. A gate
+# whose ENA or SE is held at 1 then passes no rising edge: in func the group
+# gates, whose enable is 1 while test_mode is low, and in shift every data
+# clock gate, whose SE is the internal scan enable. Every gate enable is
+# therefore set to X before the constraints are read, so that the port budgets
+# are taken from the mean arrival at every register, and afterwards takes back
+# the value of its driver unless that is 1. OpenSTA warns on each pin whose set
+# value differs from the propagated one, which is the intent here.
+set gate_enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {ENA SE}} { lappend gate_enables $pin }
+  }
 }
+suppress_msg 1521
+set_logic_dc $gate_enables
+
+# func is read as mission mode, with both test controls held low.
+read_sdc $sdc
+
+set held_open {}
+set held_closed {}
+foreach pin $gate_enables {
+  set drivers [lsearch -all -inline -not -exact [get_fanin -flat -to $pin -pin_levels 1 -trace_arcs all] $pin]
+  set values [lsort -unique [lmap driver $drivers {sta::pin_sim_logic_value $driver}]]
+  if {$values eq "1"} {
+    lappend held_open $pin
+  } elseif {$values eq "0"} {
+    lappend held_closed $pin
+  }
+}
+if {[llength $held_closed]} { set_case_analysis 0 $held_closed }
+puts "note: [llength $held_open] clock gate enables held at 1 are left at X, so that the gates pass the rising edge"
+
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
   if {$estimated} { puts "note: clocks are propagated over placement estimates, so latencies and skew are those of the placed netlist" }
@@ -155,12 +208,38 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 puts "registers: $registers clock pins, $unclocked reached by no clock edge"
 if {$registers == 0 || $unclocked > 0} { fail "$unclocked of $registers register clock pins are reached by no clock edge in $mode" }
-set unconstrained 0
+if {$unclocked > 0} {
+  set stopped {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set values {}
+    foreach pin [get_pins -of_objects $gate] {
+      set name [get_property $pin lib_pin_name]
+      if {$name in {ENA SE}} { lappend values "$name [sta::pin_sim_logic_value $pin]" }
+      if {$name in {CLK GCLK}} { set gate_arrival($name) [get_property $pin arrival_max_rise] }
+    }
+    if {![string match -nocase *inf* $gate_arrival(CLK)] && [string match -nocase *inf* $gate_arrival(GCLK)]} {
+      lappend stopped "[get_full_name $gate] ([join $values {, }])"
+    }
+  }
+  puts "registers: the rising edge stops at [llength $stopped] clock gates, [lrange $stopped 0 3]"
+}
+
+# Endpoints are counted from the listed pins, because the heading reads
+# "There is 1" for a single one. The enables set to X above have no arrival
+# and are listed too, although they are constant in this mode. They alone are
+# left out.
 sta::with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
-set listed [lrange [split [string trim $report] \n] 1 end]
-regexp {There are ([0-9]+) unconstrained endpoints} $report -> unconstrained
-puts "endpoints: $unconstrained unconstrained"
-if {$unconstrained > 0} { fail "$unconstrained unconstrained endpoints in $mode, [lmap line [lrange $listed 0 3] {string trim $line}]" }
+foreach pin $held_open { set constant([get_full_name $pin]) 1 }
+set listed {}
+set held_endpoints 0
+foreach line [split $report \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match -nocase "*unconstrained endpoint*" $name]} continue
+  if {[info exists constant($name)]} { incr held_endpoints } else { lappend listed $name }
+}
+set unconstrained [llength $listed]
+puts "endpoints: $unconstrained unconstrained, besides $held_endpoints enables held at 1"
+if {$unconstrained > 0} { fail "$unconstrained unconstrained endpoints in $mode, [lrange $listed 0 3]" }
 
 # TIMING
 # Setup is judged at the slow corner and hold at the fast one.
@@ -188,6 +267,15 @@ if {"group_clocks" in $checks} {
     fail "group clocks are measured in shift with propagated clocks, not in $mode with $clocks clocks"
   } else {
     source scripts/check_group_clocks.tcl
+  }
+}
+
+# SCAN ENABLE SETTLING
+if {"se_settling" in $checks} {
+  if {$mode ne "capture" || $clocks ne "propagated"} {
+    fail "scan enable settling is timed in capture with propagated clocks, not in $mode with $clocks clocks"
+  } else {
+    source scripts/se_settling.tcl
   }
 }
 

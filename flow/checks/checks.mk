@@ -32,7 +32,7 @@ PHYS_CLUSTER_SPEF ?= $(PHYS_ROOT)/build/tca_cluster/final/6_final.spef
 PHYS_FLAT_INPUTS :=
 endif
 
-.PHONY: tile-check-final cluster-check flat-timing group-clocks phys-cases
+.PHONY: tile-check-final cluster-check flat-timing group-clocks se-settling phys-cases
 
 # FLOORPLAN AND LAYOUT
 tile-check-final:
@@ -111,10 +111,26 @@ group-clocks: $(PHYS_FLAT_INPUTS)
 	done; \
 	exit $$status
 
+# SCAN ENABLE SETTLING
+# se_hold and the scan enable tree to every scan flop, clock gate and tile,
+# with scan_en free and the tiles flat: setup at slow against the sequencer's
+# window, hold at fast.
+se-settling: $(PHYS_FLAT_INPUTS)
+	cd $(PHYS_ROOT) && mkdir -p $(PHYS_BUILD) && status=0; \
+	for corner in slow fast; do \
+	  log=$(PHYS_BUILD)/se_settling_$$corner.log; \
+	  $(PHYS_FLAT_SESSION) FLAT_CORNER=$$corner FLAT_MODE=capture FLAT_CHECKS=se_settling \
+	    FLAT_REPORTS=$(PHYS_BUILD)/flat_reports $(PHYS_STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -h '^parasitics\|^note\|^settling\|^FAIL\|^flat_timing' $$log; \
+	done; \
+	exit $$status
+
 # BAD INPUTS
 # Each case spoils a copy of a database, and the check must fail on the item
-# named with it. Flat timing must fail on a tile netlist with an unknown cell
-# and on a missing SPEF.
+# named with it. Flat timing must fail on a tile netlist with an unknown cell,
+# on a missing SPEF and on a tile SPEF without one port net. Scan enable
+# settling must fail with one tile's scan_en tied low and against a window of
+# one cycle.
 PHYS_CASES := \
 	tile:phys_tile_stretch_die:square_die \
 	tile:phys_swap_to_slvt:slvt_share \
@@ -150,13 +166,20 @@ phys-cases: $(PHYS_FLAT_INPUTS)
 	done; \
 	netlist=$(PHYS_BUILD)/cases/phys_flat_unknown_cell.v; \
 	sh tests/cases/phys_flat_unknown_cell.sh $(PHYS_TILE_NETLIST) $$netlist || status=1; \
-	for entry in "FLAT_TILE_NETLIST=$$netlist:unlinked instances" "FLAT_TILE_SPEF=$(PHYS_BUILD)/cases/missing.spef:is missing"; do \
+	spef=$(PHYS_BUILD)/cases/phys_flat_spef_drop_port_net.spef; \
+	sh tests/cases/phys_flat_spef_drop_port_net.sh $(or $(subst CORNER,slow,$(PHYS_TILE_SPEF)),$(PHYS_BUILD)/tca_tile_estimate_slow.spef) $$spef || status=1; \
+	cut=$(PHYS_BUILD)/cases/phys_settling_cut_tile.v; \
+	sh tests/cases/phys_settling_cut_tile.sh $(PHYS_CLUSTER_NETLIST) $$cut || status=1; \
+	for entry in "FLAT_TILE_NETLIST=$$netlist:unlinked instances" "FLAT_TILE_SPEF=$(PHYS_BUILD)/cases/missing.spef:is missing" \
+	  "FLAT_TILE_SPEF=$$spef:parasitics" \
+	  "FLAT_CLUSTER_NETLIST=$$cut FLAT_MODE=capture FLAT_CHECKS=se_settling:settling tile scan flops.*not reached" \
+	  "FLAT_SE_WINDOW=1 FLAT_MODE=capture FLAT_CHECKS=se_settling:settling tile scan flops: setup slack -"; do \
 	  setting=$${entry%%:*}; message=$${entry#*:}; corner=slow; \
-	  log=$(PHYS_BUILD)/cases/flat_$${setting%%=*}.log; \
+	  log=$(PHYS_BUILD)/cases/flat_$$(basename $${setting%% *}).log; \
 	  env $(PHYS_FLAT_SESSION) FLAT_CORNER=slow FLAT_MODE=func $$setting $(PHYS_STA) scripts/flat_timing.tcl > $$log 2>&1; \
 	  code=$$?; \
-	  if [ $$code = 1 ] && tail -1 $$log | grep -q "FAIL.*$$message"; then \
-	    echo "flat $$setting: failed as expected: $$(tail -1 $$log)"; \
+	  if [ $$code = 1 ] && grep -q "FAIL.*$$message" $$log; then \
+	    echo "flat $$setting: failed as expected: $$(grep "FAIL.*$$message" $$log | head -1)"; \
 	  else \
 	    echo "flat $$setting: did not fail with '$$message' (exit $$code)"; status=1; \
 	  fi; \
