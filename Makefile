@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 4
 
-.PHONY: all check check-function check-flow model-test bench mutants clean signoff signoff-tile signoff-cluster handoff
+.PHONY: all check check-function check-flow model-test bench mutants formal clean signoff signoff-tile signoff-cluster handoff
 
 all: tile-gds cluster-gds
 
@@ -27,6 +27,11 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/tca_tile.toml --only mutants --out build/signoff/mutants_tile
 	$(SIGNOFF) run signoff/tca_cluster.toml --only mutants --out build/signoff/mutants_cluster
+
+# Tile mutants 18, 23 and 103 change no output: SymbiYosys proves each by
+# k-induction, and each proof fails on its bad input in tests/cases/.
+formal:
+	sby -f formal/tca_tile_mutants.sby --prefix build/formal/tca_tile_mutants m18 m23 m103 m18_case m23_case m103_case
 
 # CONTINUOUS INTEGRATION
 # The function checks and the flow run side by side under make -j2. The tile
@@ -56,7 +61,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-cluster || status=1; \
-	for target in scan-sim reset-sim bist-sim flat-timing group-clocks se-settling tile-check-final cluster-check ir-shift ir-maps; do \
+	for target in formal scan-sim reset-sim bist-sim flat-timing group-clocks se-settling tile-check-final cluster-check ir-shift ir-maps; do \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -11,6 +11,11 @@ module tca_cluster_tb;
   localparam int QUEUE_DEPTH = 128;
   localparam int MERGE_READY = 40;
   localparam int MERGE_PASSES = 6;          // one at the merge, the rest buffered past it
+  localparam int PROBE_PIECE = 384;
+  localparam int PLACE_STAGE = 4;           // stage in which a bank places or spills an ID
+  localparam int SKID_BEATS = 2;            // beats that the column's skid buffer holds for a tile
+  localparam int PAUSE_BEAT = 5;
+  localparam int PAUSE_CYCLES = 20;
 
   localparam logic [31:0] ID_VALUE = 32'h5443_4131;
   localparam logic [31:0] SEED_RESET = 32'h9E37_79B9;
@@ -150,6 +155,7 @@ module tca_cluster_tb;
     bit pass_first;
     bit pass_last;
     int pass_ids;
+    int delay;                    // cycles the source waits before offering it
   } beat_t;
 
   typedef struct {
@@ -209,6 +215,13 @@ module tca_cluster_tb;
   int stale_inject [TILES];
   logic [3:0] dropped_tags [TILES][$];
   longint requests_seen [TILES];
+  bit paused_vertex [logic [23:0]];         // responses of these lists wait before beat PAUSE_BEAT
+
+  // BUILD RESPONSE OF EACH TILE'S CURRENT CHUNK
+  bit build_open [TILES];
+  request_t build_request [TILES];
+  longint build_beats [TILES][$];           // port handshake cycle of each beat
+  int cuts_checked = 0;
 
   // WORKLOAD MEASUREMENT
   bit measure_vertex [logic [23:0]];
@@ -617,6 +630,7 @@ module tca_cluster_tb;
       stale_inject[t] = 0;
       next_request_tag[t] = '0;
       requests_seen[t] = 0;
+      build_open[t] = 1'b0;
       table_valid[t] = 1'b0;
       table_complete[t] = 1'b0;
       probes_expected[t] = 0;
@@ -818,6 +832,78 @@ module tca_cluster_tb;
     end
   endfunction
 
+  // CHUNK END INSIDE A RESPONSE
+  // A later build request for the same list gives, by its offset, the IDs that
+  // the last chunk admitted. The tile takes the beats after that boundary only
+  // once the admitted IDs have drained. A bank places or spills one ID a cycle,
+  // in stage 4 at the earliest, and the tile then checks the rule again and
+  // sets rd_ready for the cycle after. A beat reaches the tile at least one
+  // edge after the port, and beat k + 2 passes the port only after the tile
+  // has taken beat k, because the skid buffer holds two beats and its ready is
+  // a register.
+  function automatic void check_chunk_end(int tile, request_t next);
+    request_t last;
+    int admitted;
+    int total;
+    int boundary;
+    int bank;
+    logic [31:0] seed;
+    longint arrival;
+    longint bank_done [8];
+    longint drained;
+    last = build_request[tile];
+    if (!build_open[tile] || next.vertex != last.vertex || next.offset <= last.offset) begin
+      return;
+    end
+    if (edge_expect[tile].size() == 0) begin
+      return;
+    end
+    if (seed_history.size() > 1 && seed_history[$].cycle >= edge_expect[tile][0].sent - SEED_DELAY - 1) begin
+      return;
+    end
+    seed = seed_history[$].value;
+    admitted = next.offset - last.offset;
+    total = (last.offset >= list_size(last.vertex)) ? 0 : ((last.count < list_size(last.vertex) - last.offset) ? last.count : list_size(last.vertex) - last.offset);
+    if (admitted > total) begin
+      fail($sformatf("tile %0d chunk admitted %0d IDs of a response of %0d", tile, admitted, total));
+      return;
+    end
+    if (admitted == total) begin
+      return;
+    end
+    if (admitted % 4 != 0) begin
+      fail($sformatf("tile %0d chunk ended after %0d IDs, inside a beat", tile, admitted));
+      return;
+    end
+    if (build_beats[tile].size() != (total + 3) / 4) begin
+      fail($sformatf("tile %0d chunk ended with %0d of %0d beats of its response taken", tile, build_beats[tile].size(), (total + 3) / 4));
+      return;
+    end
+
+    boundary = admitted / 4;
+    bank_done = '{default: 0};
+    drained = 0;
+    arrival = 0;
+    for (int j = 0; j < boundary; j++) begin
+      arrival = (build_beats[tile][j] + 1 > arrival + 1) ? build_beats[tile][j] + 1 : arrival + 1;
+      for (int i = 0; i < 4; i++) begin
+        bank = int'(hash(list_id(last.vertex, last.offset + 4 * j + i), seed) & 8'd7);
+        bank_done[bank] = (bank_done[bank] + 1 > arrival + PLACE_STAGE) ? bank_done[bank] + 1 : arrival + PLACE_STAGE;
+        if (bank_done[bank] > drained) begin
+          drained = bank_done[bank];
+        end
+      end
+    end
+    if (boundary + SKID_BEATS >= build_beats[tile].size()) begin
+      return;
+    end
+    cuts_checked++;
+    if (build_beats[tile][boundary + SKID_BEATS] < drained + 3) begin
+      fail($sformatf("tile %0d chunk ended after %0d IDs: beat %0d transferred at cycle %0d, before beat %0d could follow the drain at cycle %0d",
+                     tile, admitted, boundary + SKID_BEATS, build_beats[tile][boundary + SKID_BEATS], boundary, drained));
+    end
+  endfunction
+
   // REQUEST CHECKING
   function automatic void accept_request(logic [63:0] beat);
     request_t item;
@@ -849,6 +935,12 @@ module tca_cluster_tb;
     end
     if (edge_expect[tile].size() > 0 && edge_expect[tile][0].accepted_by > cycle) begin
       edge_expect[tile][0].accepted_by = cycle;
+    end
+    if (item.count < PROBE_PIECE) begin
+      check_chunk_end(tile, item);
+      build_open[tile] = 1'b1;
+      build_request[tile] = item;
+      build_beats[tile].delete();
     end
     request_queue[tile].push_back(item);
   endfunction
@@ -884,6 +976,7 @@ module tca_cluster_tb;
       beat.pass_first = measure_vertex.exists(item.vertex) && item.offset == 0 && i == 0;
       beat.pass_last = measure_vertex.exists(item.vertex) && i == beats - 1 && total > 0 && item.offset + total == length;
       beat.pass_ids = length;
+      beat.delay = (paused_vertex.exists(item.vertex) && i == PAUSE_BEAT) ? PAUSE_CYCLES : 0;
       beat_queue[tile].push_back(beat);
     end
   endfunction
@@ -905,6 +998,7 @@ module tca_cluster_tb;
     beat.pass_first = 1'b0;
     beat.pass_last = 1'b0;
     beat.pass_ids = 0;
+    beat.delay = 0;
     return beat;
   endfunction
 
@@ -982,6 +1076,10 @@ module tca_cluster_tb;
         end
         else begin
           beats_since_clear[t]++;
+          if (build_open[t] && request_queue[t][0].tag == build_request[t].tag && request_queue[t][0].vertex == build_request[t].vertex
+              && request_queue[t][0].offset == build_request[t].offset) begin
+            build_beats[t].push_back(cycle);
+          end
           if (beat.data[25] && beat.data[26]) begin
             foreach (edge_expect[t][i]) begin
               if (edge_expect[t][i].probed_at < 0 && edge_expect[t][i].b == request_queue[t][0].vertex) begin
@@ -1032,7 +1130,10 @@ module tca_cluster_tb;
             queue_response(t, request_queue[t][0]);
           end
         end
-        if (beat_queue[t].size() > 0 && !stall(rd_stall_pct)) begin
+        if (beat_queue[t].size() > 0 && beat_queue[t][0].delay > 0) begin
+          beat_queue[t][0].delay--;
+        end
+        else if (beat_queue[t].size() > 0 && !stall(rd_stall_pct)) begin
           rd_valid[t] = 1'b1;
         end
       end
@@ -1685,6 +1786,7 @@ module tca_cluster_tb;
     int full_table [TILES];
     int placed [$];
     int contested [$];
+    int first_cut;
     make_universe(1024);
     seeds.push_back(SEED_RESET);
     tiles[0] = 4;
@@ -1828,6 +1930,22 @@ module tca_cluster_tb;
     end
     foreach (contested[i]) begin
       expect_equal($sformatf("chunks of edge %0d, with one spill by round robin", contested[i]), edge_chunks[contested[i]], 2);
+    end
+
+    // A chunk ending inside a burst on every tile. The first five beats spill
+    // 16 IDs, and after the pause the burst takes the buffer past its limit
+    // while IDs of the burst are still in flight.
+    first_cut = cuts_checked;
+    for (int t = 0; t < TILES; t++) begin
+      logic [23:0] vertex;
+      vertex = crowded_vertex(60, SEED_RESET);
+      paused_vertex[vertex] = 1'b1;
+      void'(send_edge(t, vertex, probe_vertex(vertex, 50)));
+    end
+    wait_idle();
+    $display("%0d chunks ended inside a response", cuts_checked - first_cut);
+    if (cuts_checked - first_cut < TILES) begin
+      fail($sformatf("%0d chunks ended inside a burst, expected one a tile at least", cuts_checked - first_cut));
     end
 
     // A clear while other tiles work
@@ -2123,6 +2241,7 @@ module tca_cluster_tb;
       stale_inject[t] = 0;
       next_request_tag[t] = '0;
       requests_seen[t] = 0;
+      build_open[t] = 1'b0;
       pass_start[t] = 0;
       pass_cycles[t] = 0;
       pass_ids[t] = 0;

@@ -12,6 +12,8 @@ module tca_tile_tb;
   localparam int CYCLE_LIMIT = 600000;
   localparam int SETTLE_LIMIT = 200000;
   localparam int UNIVERSE_IDS = 2048;
+  localparam int PROBE_PIECE = 384;
+  localparam int PLACE_STAGE = 4;               // stage in which a bank places or spills an ID
 
   localparam logic [23:0] HASH_K [8] = '{
     24'hA5C3E1, 24'h3C96F0, 24'hE1B24D, 24'h5F0A93,
@@ -115,6 +117,8 @@ module tca_tile_tb;
   int latency_min = 1;
   int latency_max = 1;
   int beat_gap = 0;
+  int pause_beat = -1;                          // beat of each response that waits pause_cycles
+  int pause_cycles = 0;
   bit serial_mode = 1'b0;
   int serial_gap = 3;
   bit stale_after_reset = 1'b0;
@@ -157,6 +161,12 @@ module tca_tile_tb;
   int stale_uncertain = 0;
   int stale_seen = 0;
   int stale_recent[4];
+  int cuts_checked = 0;
+
+  // BUILD RESPONSE OF THE CURRENT CHUNK
+  bit build_open = 1'b0;
+  request_t build_request;
+  longint build_beats[$];                       // handshake cycle of each beat
 
   // FABRIC STATE
   request_t requests[$];
@@ -165,6 +175,7 @@ module tca_tile_tb;
   bit presenting_stale = 1'b0;
   bit presenting_held = 1'b0;
   int gap_count = 0;
+  int pause_count = 0;
   int hold_count = 0;
   int beats_of_vertex[logic [23:0]];
   bit measured_vertex[logic [23:0]];
@@ -212,8 +223,8 @@ module tca_tile_tb;
     if (stale_seen < stale_sent || stale_seen > stale_sent + stale_uncertain)
       fail($sformatf("res_stale pulsed %0d times for %0d stale beats (%0d more around a reset)",
                      stale_seen, stale_sent, stale_uncertain));
-    $display("edges %0d, reused %0d, chunk counts exact %0d, bounded %0d, lost in reset %0d, resets %0d, stale beats %0d",
-             edges_checked, reuse_checked, exact_checked, bound_checked, lost_edges, resets_applied, stale_sent);
+    $display("edges %0d, reused %0d, chunk counts exact %0d, bounded %0d, lost in reset %0d, resets %0d, stale beats %0d, chunks cut %0d",
+             edges_checked, reuse_checked, exact_checked, bound_checked, lost_edges, resets_applied, stale_sent, cuts_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -626,6 +637,63 @@ module tca_tile_tb;
     return beat;
   endfunction
 
+  // CHUNK END INSIDE A RESPONSE
+  // A later build request for the same list gives, by its offset, the IDs that the last chunk admitted.
+  // The beats after that boundary may transfer only once the admitted IDs have drained, since the tile
+  // ends a chunk only after its IDs in flight are placed or spilled. A bank takes one ID a cycle and
+  // places it in stage 4 at the earliest, which bounds the drain from below. The tile checks the rule
+  // again in the next cycle and sets rd_ready for the cycle after, hence the two cycles.
+  function automatic void check_chunk_end(request_t next);
+    int admitted;
+    int total;
+    int boundary;
+    int bank;
+    logic [31:0] seed;
+    longint bank_done[8];
+    longint drained;
+    if (!build_open || next.vertex != build_request.vertex || next.offset <= build_request.offset)
+      return;
+    if (outstanding.size() == 0 || outstanding[0].a != next.vertex)
+      return;
+    seed = outstanding[0].seed;
+    admitted = next.offset - build_request.offset;
+    total = response_ids(build_request);
+    if (admitted > total) begin
+      fail($sformatf("chunk of %h admitted %0d IDs of a response of %0d", next.vertex, admitted, total));
+      return;
+    end
+    if (admitted == total)
+      return;
+    if (admitted % 4 != 0) begin
+      fail($sformatf("chunk of %h ended after %0d IDs, inside a beat", next.vertex, admitted));
+      return;
+    end
+    if (build_beats.size() != response_beats(build_request)) begin
+      fail($sformatf("chunk of %h ended with %0d of %0d beats of its response taken", next.vertex,
+                     build_beats.size(), response_beats(build_request)));
+      return;
+    end
+
+    boundary = admitted / 4;
+    bank_done = '{default: 0};
+    drained = 0;
+    for (int j = 0; j < boundary; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        bank = bank_of(id_store[build_request.base + build_request.offset + 4 * j + i], seed);
+        if (bank_done[bank] + 1 > build_beats[j] + PLACE_STAGE)
+          bank_done[bank] = bank_done[bank] + 1;
+        else
+          bank_done[bank] = build_beats[j] + PLACE_STAGE;
+        if (bank_done[bank] > drained)
+          drained = bank_done[bank];
+      end
+    end
+    cuts_checked++;
+    if (build_beats[boundary] < drained + 2)
+      fail($sformatf("chunk of %h ended after %0d IDs: beat %0d transferred at cycle %0d, before the IDs in flight could drain at cycle %0d",
+                     next.vertex, admitted, boundary, build_beats[boundary], drained));
+  endfunction
+
   function automatic void take_request(logic [60:0] data);
     request_t request;
     bit matched;
@@ -648,6 +716,12 @@ module tca_tile_tb;
         matched = 1'b1;
     if (!matched)
       fail($sformatf("request for vertex %h, which no outstanding edge names", request.vertex));
+    if (request.count < PROBE_PIECE) begin
+      check_chunk_end(request);
+      build_open = 1'b1;
+      build_request = request;
+      build_beats.delete();
+    end
     if (serial_mode && outstanding.size() == 1) begin
       if (request.vertex == outstanding[0].a)
         outstanding[0].fetches_a++;
@@ -672,6 +746,10 @@ module tca_tile_tb;
     last = beat_index == response_beats(request) - 1;
     end_of_list = last && request.offset + request.count >= request.length;
     ids = response_ids(request) - 4 * beat_index;
+    pause_count = 0;
+    if (build_open && request.tag == build_request.tag && request.vertex == build_request.vertex
+        && request.offset == build_request.offset)
+      build_beats.push_back(cycle);
     if (ids > 4)
       ids = 4;
     if (!beats_of_vertex.exists(request.vertex))
@@ -745,6 +823,11 @@ module tca_tile_tb;
       rd_valid <= 1'b0;
       return;
     end
+    if (beat_index == pause_beat && pause_count < pause_cycles) begin
+      pause_count++;
+      rd_valid <= 1'b0;
+      return;
+    end
     request = requests[0];
     final_beat = beat_index == response_beats(request) - 1
                  && request.offset + request.count >= request.length;
@@ -779,6 +862,8 @@ module tca_tile_tb;
     pass_open = 1'b0;
     hold_count = 0;
     gap_count = 0;
+    pause_count = 0;
+    build_open = 1'b0;
 
     recent = stale_recent[0] + stale_recent[1] + stale_recent[2] + stale_recent[3];
     stale_sent -= recent;
@@ -1406,6 +1491,7 @@ module tca_tile_tb;
     int slot;
     int banks[4];
     int uppers[4];
+    int cuts_before;
 
     serial_mode = 1'b1;
     latency_min = 1;
@@ -1420,6 +1506,16 @@ module tca_tile_tb;
     // The same with beats back to back
     crowded = make_vertex(same_home_ids(48, cfg_seed, random_below(HOMES)));
     run_edge(crowded, make_vertex(mixed_ids(36, crowded, 60, 50)));
+
+    // A burst after the first spills have drained, so that the chunk ends while IDs of the burst are
+    // still in flight
+    pause_beat = 5;
+    pause_cycles = 20;
+    cuts_before = cuts_checked;
+    crowded = make_vertex(same_home_ids(60, cfg_seed, random_below(HOMES)));
+    run_edge(crowded, make_vertex(mixed_ids(30, crowded, 60, 50)));
+    pause_beat = -1;
+    expect_condition(cuts_checked > cuts_before, "a chunk ending inside a response");
 
     // Crowded IDs spread through a longer random list
     ids = random_ids(80, 60);
