@@ -204,38 +204,78 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # PINS
-# Read stream N enters the south edge under column N mod 4 on M7, which crosses
-# the south tile. The request port takes the middle channel of the south edge,
-# and every other port sits on the west edge within the spine.
-for {set column 0} {$column < 4} {incr column} {
-  set x0 [expr {$channel + $column * ($tile_width + $channel) + 1.0}]
-  set x1 [expr {$x0 + $tile_width - 2.0}]
-  set names [concat [get_ports "rd${column}_*"] [get_ports "rd[expr {$column + 4}]_*"]]
-  set_io_pin_constraint -pin_names $names -region bottom:$x0-$x1
-}
-# The 66 request pins need more M7 slots than the 8 um channel holds, so they
-# spread 12 um either side of its centre and climb over the tiles' corners.
+# Read streams g and g+4 enter the south edge under column g and climb straight
+# over the south tile on M7. Their 260 pins are spread evenly over the tile, on
+# M7 tracks clear of the supply straps and the request pins, in bit order with
+# the two streams interleaved, which is the order of the tiles' own read pins.
+# Packed four tracks apart over two thirds of the tile, they filled the global
+# router's M7 there and it sent the outer bits over the neighbouring tile.
+set m7 [$tech findLayer M7]
 set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports req_*] -region bottom:[expr {$middle - 12.0}]-[expr {$middle + 12.0}]
-set west_ports [get_ports {cmd_* res_* rst_n scan_en test_mode scan_in* scan_out* scan_phase}]
-set_io_pin_constraint -pin_names $west_ports -region left:[expr {$spine_y0 + 1.0}]-[expr {$spine_y1 - 1.0}]
-place_pin -pin_name clk -layer M4 -location [list 0 $spine_centre] -pin_size {0.3 0.024} -force_to_die_boundary
-
-# The south pins share M7 with the supply straps, so every strap's span on
-# the south edge is left out of the pin slots.
-set m7 [[ord::get_db_tech] findLayer M7]
+set request_span [list [ord::microns_to_dbu [expr {$middle - 12.0}]] [ord::microns_to_dbu [expr {$middle + 12.0}]]]
 set strap_spans {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box getTechLayer] ne $m7 || [$box yMin] > 0} continue
-      lappend strap_spans -exclude bottom:[expr {[ord::dbu_to_microns [$box xMin]] - 0.1}]-[expr {[ord::dbu_to_microns [$box xMax]] + 0.1}]
+      lappend strap_spans [list [expr {[$box xMin] - [ord::microns_to_dbu 0.1]}] [expr {[$box xMax] + [ord::microns_to_dbu 0.1]}]]
     }
   }
 }
-# Each column's 260 read pins climb over the south tile on M7 alone, so they are
-# kept four tracks apart. Packed at two, they crowded a 20 um band of each
-# column, about seven wires a global routing cell against six free M7 tracks.
-place_pins -hor_layers M4 -ver_layers M7 -min_distance 4 -min_distance_in_tracks {*}$strap_spans
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set pin_width [ord::dbu_to_microns [$m7 getWidth]]
+set pin_length [expr {ceil([$m7 getArea] / $pin_width * 1000) / 1000.0}]
+set request_gap [expr {4 * [$m7 getPitch]}]
+for {set column 0} {$column < 4} {incr column} {
+  set box [[$block findInst u_tile_[expr {$column + 4}]] getBBox]
+  set x0 [expr {[$box xMin] + [ord::microns_to_dbu 1.0]}]
+  set x1 [expr {[$box xMax] - [ord::microns_to_dbu 1.0]}]
+  set slots {}
+  foreach x $m7_tracks {
+    if {$x < $x0 || $x > $x1} continue
+    if {$x > [lindex $request_span 0] - $request_gap && $x < [lindex $request_span 1] + $request_gap} continue
+    set clear 1
+    foreach span $strap_spans {
+      if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} { lappend slots $x }
+  }
+
+  set north rd$column
+  set south rd[expr {$column + 4}]
+  set names {}
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend names "${north}_data\[$bit\]" "${south}_data\[$bit\]"
+  }
+  lappend names ${north}_valid ${south}_valid ${north}_ready ${south}_ready
+  set step [expr {double([llength $slots]) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set x [ord::dbu_to_microns [lindex $slots [expr {int(($index + 0.5) * $step)}]]]
+    place_pin -pin_name $name -layer M7 -location [list $x [expr {$pin_length / 2}]] \
+      -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+    incr index
+  }
+  puts [format "pins: column %d, %d read pins on %d M7 tracks, %.2f tracks apart" $column [llength $names] [llength $slots] $step]
+}
+
+# The 66 request pins need more M7 slots than the 8 um middle channel holds, so
+# they spread 12 um either side of its centre and climb over the tiles' corners.
+# Every other port sits on the west edge within the spine.
+set_io_pin_constraint -pin_names [get_ports req_*] -region bottom:[join [lmap value $request_span {ord::dbu_to_microns $value}] -]
+set west_ports [get_ports {cmd_* res_* rst_n scan_en test_mode scan_in* scan_out* scan_phase}]
+set_io_pin_constraint -pin_names $west_ports -region left:[expr {$spine_y0 + 1.0}]-[expr {$spine_y1 - 1.0}]
+place_pin -pin_name clk -layer M4 -location [list 0 $spine_centre] -pin_size {0.3 0.024} -force_to_die_boundary
+
+# The request pins share M7 with the supply straps, so every strap's span on
+# the south edge is left out of their slots.
+set excludes {}
+foreach span $strap_spans {
+  lappend excludes -exclude bottom:[ord::dbu_to_microns [lindex $span 0]]-[ord::dbu_to_microns [lindex $span 1]]
+}
+place_pins -hor_layers M4 -ver_layers M7 -min_distance 4 -min_distance_in_tracks {*}$excludes
 
 write_db $::env(CLUSTER_BUILD)/floorplan.odb
