@@ -413,13 +413,23 @@ one edge.
 
 Each group's tree starts at its group gate, which the flow sizes up to ICGx5
 because it drives both tiles' clock pins and the head of the column's tree
-across the spine. The two tiles hang on the gate's own net. A tile's registers
-see its clock pin's edge one insertion delay later (210 ps at SS in the routed
-tile's view), so the rest of the group follows through a chain of buffers that
-the flow lengthens until the column's mean register arrival is within half a
-stage of the tiles'. The SRAM's clock pin is kept off the tree builder and
-joins the leaf of its column's tree nearest to it, because the builder puts
-macros on a tree of their own.
+across the spine. The two tiles hang on the gate's own net, each through a BUFx12
+beside its clock pin, which gives the pin the 20 ps edge that the tile's views
+are written with. A tile's registers see its clock pin's edge one insertion
+delay later (the slow view's ``max_clock_tree_path``), so the rest of the group
+follows through a chain of buffers that the flow lengthens until the column's
+mean register arrival is within half a stage of the tiles'. The SRAM's clock
+pin is kept off the tree builder and joins the leaf of its column's tree
+nearest to it, because the builder puts macros on a tree of their own.
+
+The builder balances gated branches against free ones only coarsely, so every
+clock leaf of ``clk`` is then padded ahead of its driver until its mean arrival
+is within 10 ps of the latest leaf at SS, a tile counting one insertion delay
+behind its pin. All four groups, the clock control and every port register
+then sit within about 25 ps of one arrival, which holds group skew,
+separation and port-register skew together. The padding runs at the tree stage
+on placement estimates and is meant to run again on the routed database's
+extracted parasitics.
 
 In ``shift`` a functional path from group g to group g+1, or from 3 to 0, keeps
 about 1 ns but carries 0.12 ns of uncertainty, because the scan flop's setup
@@ -447,10 +457,13 @@ sequencer clears the hold register.
   timed in every mode with the output budget of ``res_valid``, because the
   Drava-TCA interface gives it none of its own.
 
-``scan_en`` is held by case analysis in every mode, so no timing run checks its
-transition. The settling cycles make that transition safe by construction, and
-an assertion in the sequencer checks that no group clock edge follows a change
-of the internal scan enable within 4 cycles. The tester needs ``scan_phase``
+``scan_en`` is held by case analysis in every mode, so the sign-off modes do
+not time its transition. The settling cycles make that transition safe by
+construction, and an assertion in the sequencer checks that no group clock edge
+follows a change of the internal scan enable within 4 cycles. ``make
+se-settling`` times the hold register and the scan enable tree to every scan
+flop, clock gate test enable and tile ``scan_en`` pin of the routed cluster,
+without case analysis, against that 4-cycle window. The tester needs ``scan_phase``
 because the divided clocks are internal. It aligns ``scan_in`` and ``scan_out``
 of each chain to the phase of that chain's group.
 
