@@ -77,6 +77,11 @@ proc run_checks {} {
     }
     set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
     set goal $::targets::utilization_pct
+    # The specification's figure is the final database's. A placed database has no clock tree, hold buffers or route
+    # repair yet, so it is held to the share that the flow's measured growths predict for it.
+    if {$::stage eq "placed" && $compare_settings && [info exists ::settings::final_area_growth]} {
+      set goal [expr {$goal * $::settings::placed_area_growth / $::settings::final_area_growth}]
+    }
     verdict utilization [expr {abs($utilization - $goal) <= $::targets::utilization_tolerance_pct}] \
       [format "%.1f%% of the core, target %.1f +/- %.1f" $utilization $goal $::targets::utilization_tolerance_pct]
   }
