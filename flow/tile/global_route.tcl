@@ -24,9 +24,7 @@ estimate_parasitics -global_routing
 # aims 15% below the limits here.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
-# Sign-off read the scan paths out of the gated bank entries 5 ps tighter than this stage did (+7.1 ps at FF
-# against a 12 ps margin), so the routes get 6 ps more.
-repair_timing -hold -hold_margin [expr {$hold_margin + 6.0}]
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TILE_BUILD)/congestion_repair.rpt
