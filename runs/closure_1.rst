@@ -18,7 +18,8 @@ fillers, over the core) and derives the die from the growth measured there
 ::
 
    floorplan: scan netlist area 4577.4 um2, core side 95.04 um, die side 97.20 um
-   ok   utilization                  54.7% of the core, target 54.0 +/- 2.0
+   ok   utilization                  54.7% of the core, target 54.0 +/- 2.0   (first synthesis)
+   ok   utilization                  54.5% of the core, target 54.0 +/- 2.0   (synthesis hook, the tile in use)
 
 The tile's RTL check
 --------------------
@@ -50,7 +51,11 @@ loads of one 53-pin repair net (``place1054``). Repair on global routes now aims
 15% below the limits. The rebuild with the synthesis hook then passed every
 check but a stale pending row, with hold at +7.1 ps at FF on scan paths out of
 the clock-gated bank entries, where the stage had repaired to a 12 ps margin.
-The route stage's hold margin is 6 ps larger since be216c0.
+A rebuild from global route with a 6 ps larger hold margin (be216c0)
+added hold buffers on those paths and took the final utilization from 54.5% to
+56.1%, over 54% +/- 2, so it was taken back (5ebad5e). The tile in use is the
+one before it, at +7.1 ps; the first pass held +9.6 ps, so the tile's hold
+margin is smaller than before and stays open.
 
 Cluster clocks
 --------------
@@ -93,7 +98,7 @@ Ports and long nets
 -------------------
 
 The place stage buffers every port (1,076 input and 176 output buffers in the
-run at f69fd9f) and puts repeaters on nets over 120 um (640 buffers); global
+run at ec8c870) and puts repeaters on nets over 120 um (640 buffers); global
 route repairs with the same limits and a 20% margin.
 
 Read streams
@@ -120,7 +125,7 @@ apart. The straps are unchanged.
 ::
 
    (348d738)  M7     966019   28243   2.92%   0 /  1 / 1162
-   (f69fd9f)  Total 6483376 1008750  15.56%   0 /  0 /  0
+   (ec8c870)  Total 6483376 1008750  15.56%   0 /  0 /  0
 
 In a detailed-routed sample of the streams on these guides every one of the
 1,040 bits climbs over its own tile.
@@ -170,8 +175,18 @@ and now survives it, with the old benches too.
 Not run or unmet in this round
 ------------------------------
 
-* The ECO stage on the routed cluster was developed on the first pass's routed
-  database only.
+* The ECO stage on the routed cluster was tried on the first pass's routed
+  database only, in two sessions (shift, then func) with a full reroute: hold
+  went from -38.8 to -20.0 ps (func, FF) and from -47.7 to -28.9 ps (shift,
+  SS), but func setup fell to -25.0 ps and shift setup to -59.6 ps, and the
+  func session took 83 minutes at 4 threads. It is not in the flow.
+* The routed cluster of this round (flow at ec8c870), judged by ``signoff run``
+  without the function checks: hold -27.7 ps at FF, shift setup -76.6 ps on
+  req_ready, 3 slew pins (group gate SE), 6 clock pins over the clock slew
+  limit; port-register skew 36.6 ps (passes), every port buffered, IR 1.50% /
+  1.77%, DRC pass (run apart), LVS pass. ``make group-clocks``: skew 115 to
+  201 ps, separation 804 to 886 ps (passes). ``make flat-timing``: setup
+  -25.9 ps (func) and -76.6 ps (shift) at SS, hold -28.7 ps at FF.
 * The cluster runs of this round use the views of the tile rebuilt with the
   synthesis hook and the 12 ps hold margin (tile flow at f93b954); the tile was then
   rebuilt with the larger route-stage margin.

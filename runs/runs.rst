@@ -80,6 +80,46 @@ are estimates.
      - 0 (router), DRC pass
      - 33,767 top cells, die 422.3 x 276.2 um
      - tca_cluster_route.rst
+   * - 14def27, die from final growth, first synthesis
+     - tile
+     - GDS, sign-off of size, placement, slack, clocks, electrical, IR
+     - slack check passed, figures not kept
+     - 0
+     - passed
+     - 0
+     - 0; 22 pins over the slew limit
+     - 54.7% final, die 97.2 um
+     - closure_1.rst
+   * - f93b954, synthesis keeps array indices
+     - tile
+     - GDS, full sign-off, SIGNOFF PASS
+     - +32.3 / +2,942
+     - 0
+     - +7.1
+     - 0
+     - 0 (router and deck)
+     - 28,875 cells at synthesis, 4,884.3 um2, 54.5% final
+     - closure_1.rst
+   * - be216c0, 6 ps more hold margin on global routes
+     - tile
+     - GDS, floorplan check only
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 (router)
+     - 56.1% final, over 54% +/- 2; taken back at 5ebad5e
+     - closure_1.rst
+   * - ec8c870, tile views of f93b954
+     - cluster
+     - GDS, sign-off without function checks, DRC apart
+     - 0.0 / -76.6
+     - 0
+     - -27.7
+     - 0
+     - 0 (router), DRC pass
+     - 38,035 top cells, die 428.8 x 279.4 um
+     - closure_1.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and
@@ -99,3 +139,9 @@ Survivors left:
   and 103 did not finish in 15 minutes, so they are not proved.
 * cluster control mutant 102 (``drained`` stuck at 1 in ``cut_now``), not yet
   worked on.
+
+In the closure round, cluster control mutant 102 is caught by the chunk-end
+check (20 of 20), and tile mutants 18, 23 and 103 are proved to change no
+output by ``make formal``. Tile 23, recorded as equivalent before, survives the
+mutant check of this round, with the old benches too (28 of 30 over all
+modules).
