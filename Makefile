@@ -14,6 +14,7 @@ all: tile-gds cluster-gds
 -include flow/sim/sim.mk
 -include flow/checks/checks.mk
 -include flow/ir/ir.mk
+-include flow/handoff/handoff.mk
 
 # MODEL
 model-test:
@@ -67,24 +68,8 @@ signoff:
 	exit $$status
 
 # HAND-OFF VIEWS
-# What chip integration takes: both GDS files, the tile's abstract and
-# Liberty per corner, the final netlists, SPEF, constraints per mode and the
-# chain order of each level.
-HANDOFF := build/handoff
-
-handoff: tile-gds cluster-gds
-	mkdir -p $(HANDOFF)/tca_tile $(HANDOFF)/tca_cluster
-	cp build/tca_tile/final/6_final.gds $(HANDOFF)/tca_tile/tca_tile.gds
-	cp build/tca_tile/final/6_final.v $(HANDOFF)/tca_tile/tca_tile.v
-	cp build/tca_tile/final/6_final.spef $(HANDOFF)/tca_tile/tca_tile.spef
-	cp build/tca_cluster/views/tca_tile.lef build/tca_cluster/views/tca_tile_*.lib $(HANDOFF)/tca_tile/
-	cp build/tca_tile/scan_chains.txt $(HANDOFF)/tca_tile/scan_chains.txt
-	cp constraints/tca_tile_* $(HANDOFF)/tca_tile/
-	cp build/tca_cluster/final/6_final.gds $(HANDOFF)/tca_cluster/tca_cluster.gds
-	cp build/tca_cluster/final/6_final.v $(HANDOFF)/tca_cluster/tca_cluster.v
-	cp build/tca_cluster/final/6_final.spef $(HANDOFF)/tca_cluster/tca_cluster.spef
-	cp build/tca_cluster/scan/chains.txt $(HANDOFF)/tca_cluster/scan_chains.txt
-	cp constraints/tca_cluster_* $(HANDOFF)/tca_cluster/
+# Built from the databases of the last make signoff, without rebuilding them.
+handoff: handoff-views
 
 signoff-tile:
 	$(SIGNOFF) run signoff/tca_tile.toml

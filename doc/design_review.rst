@@ -6,12 +6,14 @@ by working concrete cases through it. Each row below is a fault shown by a
 failing case, with its severity, the fix that the specification now carries,
 and the test or run that covers it. R1 to R11 come from the review of the plan.
 S1 to S5 were found in a further reading of the plan while the specification
-was written. Run names are those of the Verification plan section of the
-Drava-TCA specification. Model tests are in ``tests/test_model.py``.
+was written. Bench runs are named by level and test (``+test=NAME`` of
+``tb/tca_tile_tb.sv`` or ``tb/tca_cluster_tb.sv``), which ``signoff run --only
+lock,design,bench`` runs in CI (``make bench``). Model tests are the functions
+of ``tests/test_model.py`` (``make model-test``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 8 30 25
+   :widths: 5 27 7 28 33
 
    * - id
      - failing case
@@ -25,7 +27,9 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
      - Eight-deep lane FIFOs with credit admission of the read stream (3.17 to
        3.19 in cycle models). The figure is the steady state of a probe pass
        of at least 2,048 IDs, lowest tile.
-     - tile workload, cluster workload, goal of 3,000 at both levels
+     - tile workload and cluster workload, held by the locked goal of 3,000
+       at both levels: 3,149 and 3,143 (``make bench`` at 5b31079,
+       runs/runs.rst)
    * - R2
      - A chunk ended at a full window in beat n while beat n+1 was already
        granted, and the next chunk inserted beat n+1 again, counting a common
@@ -33,15 +37,19 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
      - high
      - A chunk never ends at a full window. It ends only at a beat boundary
        decided before admission.
-     - tile spill, model tests of a full window on a chunk's last beat
+     - tile spill; the chunk-end check of both benches, seen failing on
+       ``tests/cases/bench_edge_ctrl_cut_before_drain.sv``; model tests
+       ``test_full_window_on_last_beat_of_a_chunk`` and
+       ``test_full_window_on_last_beat_of_the_list``
    * - R3
      - A seed write during the build of a complete list left a table that the
        next edge probed under the new seed, counting about one eighth.
      - high
      - The tile samples the seed per edge and stores it with the table. Reuse
        needs an equal seed.
-     - tile seed, tile reuse, cluster seed, model tests of reuse after a seed
-       change
+     - tile seed, tile reuse, cluster seed; model tests
+       ``test_no_reuse_after_seed_change`` and
+       ``test_no_reuse_after_change_of_seed_top_byte``
    * - R4
      - After a reset with 14 beats of a 24-beat response outstanding, the
        first new request received the old beats and every later response was
@@ -50,21 +58,25 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
      - The fabric drops its outstanding responses while ``rst_n`` is low. A
        4-bit request tag is echoed in every field, and a tile discards and
        counts beats with the wrong tag.
-     - tile reset, tile stale, cluster reset
+     - tile reset, tile stale, cluster reset (resets of 16 cycles from a
+       random state, stale beats in round 4); ``make reset-sim`` in CI
    * - R5
      - Chunks ended at the first full window, a median of 53 IDs, so lists of
        54 to 96 IDs were probed twice and lost reuse.
      - medium
      - A 32-entry spill buffer takes failed inserts, and the next chunk takes
        them first.
-     - tile lists, model tests of lists of 0, 1, 96, 97 and 500 IDs
+     - tile lists; model tests ``test_empty_lists``,
+       ``test_96_ids_without_spill_fit_one_chunk``,
+       ``test_97_ids_take_two_chunks`` and ``test_500_ids``
    * - R6
      - The latency figure taken from the random workload read 9 to 18 cycles,
        because the final beat waits behind lane backlog.
      - medium
      - ``port_to_count_cycles`` comes only from a directed conflict-free run.
        The pipeline aims at 7 cycles.
-     - tile latency, goal of at most 8
+     - tile latency, held by the locked goal of at most 8: 7 cycles
+       (``make bench`` at 5b31079)
    * - R7
      - With both arbiters of all eight tiles on one side of the keep-out,
        about 690 wires pass it in two 13 um bands, over the track limit.
@@ -73,7 +85,8 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
        crossing to about 440 wires. The spine height is derived from that count
        at no more than 70% of the M4 and M6 tracks. At the ASAP7 pitches the 690
        wires would use 77%, still over the limit.
-     - global route of the cluster with no overflow, congestion map in runs/
+     - global route of the cluster: overflow 0 (``make cluster-grt`` at
+       ec8c870, runs/closure_1.rst)
    * - R8
      - A path from group 0 to group 1 closes in ``func`` with 50 ps of slack
        and fails by about 40 ps in ``shift``, where it carries 0.12 ns of
@@ -81,7 +94,10 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
      - medium
      - Every path between groups is register to register with little logic,
        and the flow times ``shift`` as well as ``func`` before routing.
-     - sign-off timing of ``shift`` at both corners, flat timing script
+     - sign-off timing of ``shift`` at both corners and ``make flat-timing``.
+       Open: the routed cluster misses ``shift`` setup by 76.6 ps at SS on
+       ``req_ready`` into the request port register, a port path
+       (``signoff run`` at ec8c870, signoff/pending)
    * - R9
      - Pair chains grow by about 50 flops a step of ``ENTRIES_PER_BANK`` while
        top chains stay near 1,225, so one 5% bound over all cluster chains
@@ -89,15 +105,17 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
      - medium
      - Balance within 5% is held at each level, as the statement of work lists
        it. The specification reports the longest cluster chain.
-     - chain script, which checks each level and prints the cluster's chain
-       lengths
+     - ``check_floorplan.tcl`` through ``make tile-check-final`` and ``make
+       cluster-check``: tile chains 742 to 743, top chains 1,935 to 1,936
+       (README); seen failing on ``tests/cases/phys_cluster_bypass_lockup.tcl``
+       (``make phys-cases``)
    * - R10
      - A list of 7 million IDs needs about 97,000 chunks at 12 entries, past
        the 16-bit chunk count field.
      - low
      - The field saturates at 65,535, and the interface says so.
-     - model tests of the saturating counter and of an edge at a lowered
-       limit, cluster registers
+     - model tests ``test_saturating_increment`` and
+       ``test_chunk_count_saturates_on_an_edge``; cluster registers
    * - R11
      - A 60,000-cell tile passes the locked cell count but needs about 124 um a
        side.
@@ -106,7 +124,8 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
        settings alone move the count by half. ``ENTRIES_PER_BANK`` is set from
        the first synthesis, and the outline becomes a locked goal on die area
        at RTL freeze.
-     - sizing record in runs/, die area goal
+     - sizing run in runs/tca_tile_place.rst; the die area goal, met at
+       9,447.8 um² against 9,550 (``signoff run`` at f93b954)
    * - S1
      - 40 IDs in one bank and slot fill the spill buffer in nine beats. At the
        tenth, the free room and the IDs in flight are both 0, 0 < 0 is false,
@@ -116,7 +135,9 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
        plus four. The controller pauses, and ends the chunk only if the rule
        still fails after the IDs in flight have drained.
      - tile spill (40 or more IDs in one bank and slot, beats ten cycles
-       apart), model tests of one bank and slot
+       apart); model tests ``test_one_bank_and_slot_fills_the_spill_buffer``
+       and ``test_longer_list_in_one_bank_and_slot``; ``make formal`` proof of
+       tile mutant 18, failing on ``tests/cases/formal_edge_ctrl_full_buffer.sv``
    * - S2
      - After the host changes a neighbour list, the next edge on the same
        vertex reuses the complete table of the old list, because only reset
@@ -124,8 +145,8 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
      - medium
      - ``CTRL`` bit 1 clears every table flag, ordered after every earlier
        edge. The integration notes require it after any change of lists.
-     - tile clear, cluster reuse_clear, model test of a clear after a change
-       of lists
+     - tile clear, cluster reuse_clear; model test
+       ``test_clear_needed_after_list_change``
    * - S3
      - The scan ports are timed against internal divided clocks whose phase
        the tester cannot see at the boundary.
@@ -133,8 +154,9 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
      - ``scan_phase``, a registered output on the west edge, is high in each
        cycle that begins with a group 0 edge.
      - cluster scan_modes, which checks the period of ``scan_phase`` and the
-       capture announcement at the ports, and the constraints of every mode,
-       which time it
+       capture announcement at the ports; the output budget of ``scan_phase``
+       in every mode (``constraints/tca_cluster_common.tcl`` and
+       ``signoff/tca_cluster.toml``)
    * - S4
      - The ``scan_en`` transition between shift and capture is timed in no
        mode, because case analysis holds ``scan_en`` in each.
@@ -142,18 +164,75 @@ Drava-TCA specification. Model tests are in ``tests/test_model.py``.
      - The sequencer stops shifting only at the end of a round of four groups
        and keeps every group gate closed for 4 cycles around each change of
        the internal scan enable.
-     - assertion in the sequencer, cluster scan_modes, and ``make
-       se-settling`` on the routed cluster, which times ``se_hold`` and the
-       scan enable tree to every scan flop, clock gate and tile with
-       ``scan_en`` free, setup at SS against the 4-cycle window and hold at FF
+     - assertion ``settled_scan_enable`` in the sequencer; cluster scan_modes;
+       ``make se-settling``, +1,352 ps setup at SS and +36.3 ps hold at FF on
+       the first pass (348d738), not yet run on the cluster of record, seen
+       failing with one tile's ``scan_en`` tied low and with a one-cycle window
+       (``make phys-cases``)
    * - S5
      - The IR analysis assumed one bump array a rail, twice the real bumps.
      - medium
      - One 50 um array with alternate sites on VDD and VSS, and only those
        sites as feed points.
-     - cluster IR run (not built yet)
+     - sign-off IR of the cluster: 1.50% VDD and 1.77% VSS (``signoff run``
+       at ec8c870); ``make ir-shift`` on the first pass; ``make ir-cases``,
+       which fails on ``tests/cases/ir_sources_off_strap.txt`` and
+       ``tests/cases/ir_sources_no_vss.txt``
 
-The model tests in this table were run with pytest and pass. They were also
-seen to fail on a copy of the model with the plan's admission rule, where the
-40-ID case counted 36. The bench runs, the layout runs and the IR runs are the
-cover named above, and their results are recorded in runs/ as they are made.
+Changes found in layout
+-----------------------
+
+The runs below showed faults that changed the plan after the review. They were
+found by the runs named, not by a review, and none of them has had one yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 28 33
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A top chain's lockup latch, transparent while the launching group's
+       clock is low, opened only at the end of the pulse and left 0.5 ns from
+       group 3 to group 0. Shift setup missed by 29.3 ps (348d738).
+     - medium
+     - DHLx1 latches, transparent while the launching pulse is high, so the
+       whole interval to the capturing edge stays.
+     - ``signoff run`` slack at ec8c870, where the path meets timing by
+       borrowing (0.0 ps); ``make cluster-check``, item scan_phases
+   * - L2
+     - Each group offset by a buffer chain alone left its registers spread
+       over 131 to 251 ps at SS and port registers up to 89 ps from the mean
+       (348d738).
+     - high
+     - Every clock leaf padded to within 10 ps of the latest at the tree
+       stage, a tile counted one insertion delay behind its pin.
+     - ``make group-clocks``: 115 to 201 ps at SS on the routed cluster of
+       ec8c870, still over 100 ps and open; port-register skew 36.6 ps
+       (``signoff run``, clocks)
+   * - L3
+     - The global router closed M7 over every tile while M7 was its top
+       layer, so the read streams ran in the channels and left 1,162 units of
+       overflow (348d738).
+     - medium
+     - M8 as the router's top layer, closed everywhere; M2 to M6 closed over
+       the tiles; the south channels blocked; read pins spread over their
+       tile's M7 tracks.
+     - ``make cluster-grt`` at ec8c870: overflow 0, 1,040 of 1,040 read bits
+       over their own tile (runs/closure_1.rst)
+   * - L4
+     - A tile sized from its placed area grew by the clock tree and hold
+       repair to 56.5% on the final database (348d738).
+     - low
+     - Die side from the scan netlist's area and its measured growth to the
+       final database, rounded down to whole row pairs.
+     - ``make tile-check-final``: 54.5% on the final tile (f93b954); the die
+       area goal
+
+The model tests in this table pass under pytest. They were also seen to fail
+on a copy of the model with the plan's admission rule, where the 40-ID case
+counted 36. The bench, layout and IR figures are recorded in runs/ with the run
+that made them.

@@ -3,63 +3,190 @@ Drava-TCA integration notes
 
 ``tca_cluster`` is delivered as one hard block, placed eight times on the
 accelerator. It holds eight copies of the hardened tile ``tca_tile`` in two
-rows of four and a spine between them with the top logic and four SRAMs. Its
+rows of four and a spine between them with the top logic, four descriptor
+SRAMs and a keep-out for the chip's thermal sensor and process monitor. Its
 ports, fields, registers and ordering rules are those of the Drava-TCA
-interface, and its design is in the Drava-TCA specification. These notes list
-what the chip around it must do.
+interface, and its design is in the Drava-TCA specification. These notes give
+what the chip around it must do, and what is still open.
+
+The block is not signed off. The tile is (``signoff run signoff/tca_tile.toml``
+ends in SIGNOFF PASS, tile flow at f93b954). The cluster of record was routed
+with the flow at ec8c870 on that tile's views, and its misses are listed under
+Open items. Every cluster figure rests on the tile's views and on the SRAM's
+typical-only model, so it is an estimate.
 
 Placement and pins
 ------------------
 
-Inside the cluster the north tiles (0 to 3, west to east) are placed R0 and the
-south tiles (4 to 7) MX, so every tile's pins face the spine. The cluster's
-own pins are placed as below.
+The die is 428.8 x 279.4 um (119,806.7 um²) as built at ec8c870. The north
+tiles (0 to 3, west to east) are placed R0 and the south tiles (4 to 7) MX, so
+every tile's pins face the spine, which runs east to west across the middle of
+the die.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - edge
+     - layer
      - position
    * - ``clk``
      - west
-     - on the spine's centre line
+     - M4
+     - on the spine's centre line, y = 139.7 um
    * - ``rst_n``, ``cmd_*``, ``res_*``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``, ``scan_phase``
      - west
-     - within the spine's height
+     - M4
+     - within the spine, 1 um clear of its ends (y = 110.7 to 168.7 um)
    * - ``req_*``
      - south
-     - at the centre channel, between tiles 5 and 6
-   * - ``rdN_*``
+     - M7
+     - within 12 um of the die's centre line, x = 202.4 to 226.4 um, over the
+       centre channel and the corners of tiles 5 and 6
+   * - ``rdN_*`` and ``rd(N+4)_*``, N = 0 to 3
      - south
-     - under the column of tile N
+     - M7
+     - spread over the width of tile N+4 (column N), the two streams' bits
+       interleaved, clear of the M7 supply straps
 
-The cluster routes signals on M1 to M7. M8 and M9 over the whole die carry its
-grid and nothing else, so the chip cannot route over the cluster.
+The views describe the cluster in R0. Any orientation keeps every bump site on
+its rail, because the sites are symmetric about the die centre and the rail
+follows the parity of i + j (see Power).
 
-A 30 x 30 um keep-out at the spine's centre is reserved for the chip's thermal
-sensor and process monitor, at the cluster's hottest point. The cluster places
-no cell there and no wiring of its own on M1 to M6.
+The cluster routes signals on M2 to M7. M8 and M9 over the whole die carry its
+grid and nothing else, so the chip cannot route across the cluster. The read
+streams climb over the south tiles on M7, so the fabric reaches them from
+below the south edge.
 
-Clock and reset
----------------
+Keep-out for the sensor
+~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` is the 1.0 GHz core clock from the chip's PLL, in every mode. The
-cluster divides it for shift internally. No other clock enters.
+A 30 x 30 um keep-out at the die centre (x = 199.4 to 229.4 um, y = 124.7 to
+154.7 um) is left for the chip's thermal sensor and process monitor, at the
+cluster's hottest point. The cluster places no cell there, and its rows stop
+1 um short of it. The floorplan puts routing obstructions on M1 to M6 over it.
+M7 signal wires of the cluster may cross it, and the M7, M8 and M9 supply
+straps run over it.
+
+Note that no path out of the keep-out is reserved for the sensor's own wiring.
+The spine around it routes on M2 to M7, and M8 and M9 are the grid. The
+sensor's connections must be agreed before the sensor is placed, for instance
+as M7 tracks that the cluster keeps free above the keep-out, which the flow
+does not do yet.
+
+Clock
+-----
+
+``clk`` is the 1.0 GHz core clock from the chip's PLL, in every mode. No other
+clock enters. The cluster divides it into four group clocks behind the group
+clock gates, one a column, and in ``shift`` into four 250 MHz shift clocks 1 ns
+apart. They never leave the block.
+
+* Each group gate drives its two tiles' clock pins, each through a BUFx12
+  beside the pin, and its column's tree. Every clock leaf is padded to the
+  latest one at the tree stage, where the leaves of the four groups lay within
+  562 to 614 ps at SS (closure round, placement estimates, ``clock_tree.tcl``).
+  The routed trees are not yet balanced again (see Open items).
+* The tile's views are written with a 20 ps edge at its clock pin. The tile's
+  registers see that edge about one insertion delay later, 210 ps at SS on the
+  first full pass (flow at 348d738).
+* ``scan_phase`` is a register on ``clk`` at the west edge. It is valid 0.5 ns
+  before the next ``clk`` edge in every mode, the output budget of the result
+  stream.
+
+Reset
+-----
 
 ``rst_n`` is asserted asynchronously and must stay low for at least 16 cycles
-of ``clk``. The logic leaves reset 2 to 6 cycles after ``rst_n`` rises.
+of ``clk``. It passes a two-flop synchronizer and three reset registers, so the
+ports follow it a few edges later: ``cmd_ready`` falls at edge 3 or 4 after
+``rst_n`` falls and rises at edge 5 or 6 after it rises, and each ``rdN_ready``
+one edge later. The Drava-TCA interface, Reset, gives the table.
 
 * The fabric must drop every response that it still owes the cluster while
   ``rst_n`` is low. A response that arrives after reset with a tag that the
   tile does not expect is discarded and counted in ``STALE``, but one whose tag
   happens to match is taken as data, and the count of that edge is wrong.
-* A command or response handshake in the first cycles after ``rst_n`` falls
-  may still complete, because the reset reaches the port registers 2 to 4
-  cycles later. Its effect is lost with the reset. The host must treat every
-  command that it sent after asserting ``rst_n`` as lost.
-* Request tags start at 0 again after reset.
+* A handshake at the first edges after ``rst_n`` falls (up to edge 4 on the
+  command stream and edge 5 on the read streams) may still complete, and its
+  effect is lost with the reset. The host must treat every command that
+  it sent after asserting ``rst_n`` as lost, and resend from the first edge
+  after ``cmd_ready`` rises.
+* Request tags start at 0 again after reset, and ``SEED`` returns to
+  0x9E37_79B9.
+* In ``test_mode`` the synchronizer is bypassed, and the reset reaches the
+  columns and tiles only with group clock pulses. The reset registers of the
+  columns, the central units and the tiles are scan flops in test mode.
+
+Test protocol
+-------------
+
+``test_mode`` is 1 in every test mode and 0 in mission mode. It must be stable
+through a whole test, and ``scan_en`` changes only while it is high.
+
+#. Shift. Raise ``scan_en``. The cluster samples it through a two-flop
+   synchronizer and keeps every group clock off while the internal scan enable
+   settles. The first group 0 shift edge is the eighth ``clk`` edge after the
+   rise, or the ninth if the rise falls within the setup window of the first.
+   Groups 0, 1, 2 and 3 then shift on consecutive ``clk`` edges, so each group
+   shifts at 250 MHz.
+#. ``scan_phase`` is high in each ``clk`` cycle that begins with a group 0
+   shift edge. The tester applies and samples chains 8g+k and 32+g on the
+   phase of group g, g cycles after ``scan_phase``. ``scan_in`` and
+   ``scan_out`` have 1.6 ns against the shift clock of their group.
+#. Capture. Lower ``scan_en`` in a ``scan_phase`` cycle, which ends shifting
+   with the round that the cycle begins. A fall in any other cycle lets one
+   more round shift. The cluster keeps every group off while the scan enable
+   settles and gives one capture pulse on all four groups at the sixth ``clk``
+   edge after the last group 3 shift edge. ``scan_phase`` is high in the cycle
+   of the capture pulse, which tells the tester when to start the next shift.
+   ``scan_en`` must stay low until then.
+#. Time the scan data from ``scan_phase`` and not from the tester's own edge of
+   ``scan_en``, because the synchronizer adds 2 to 3 cycles.
+
+The settling window of 4 cycles around each change of the internal scan enable
+is what lets the sign-off modes hold ``scan_en`` by case analysis. ``make
+se-settling`` times the scan enable tree against it without case analysis:
++1,352 ps setup at SS and +36.3 ps hold at FF on the first pass (flow at
+348d738). It has not yet run on the cluster of record.
+
+There are 36 chains. Chain 8g+k is chain k of tile g followed by chain k of
+tile g+4 through a lockup latch on group g's clock, and chain 32+g is the top
+logic of group g, with a few flops lent by other groups for balance.
+
+* A tile chain holds 742 or 743 flops (tile in use, ``make tile-check-final``),
+  so a pair chain holds 1,484 or 1,486.
+* The top chains hold 1,935 or 1,936 flops, with three crossings between
+  groups through DHLx1 latches (``check_floorplan.tcl`` on the closure round).
+  They are the longest, so a full load takes 1,936 rounds of four ``clk``
+  cycles, 7,744 cycles in all.
+* The chain flops have inverting outputs. The chain order files of the hand-off
+  give the order and polarity of every stage.
+
+The scan shift simulation passed 36 of 36 chains on the first pass's final
+netlist (``make scan-sim-cluster``, flow at 348d738).
+
+BIST
+----
+
+BIST runs March C- on all four SRAMs at once and reports, for each, done,
+fail and the first failing address.
+
+#. Make every queue empty and every tile idle. The simplest way is one ``CTRL``
+   write of 0x3, which clears the tables, waits for the cluster to drain and
+   then starts BIST.
+#. A start at any other time is refused with error code 3 and ``BIST`` bit 9.
+   A start while BIST runs restarts it.
+#. Poll ``BIST`` until bits 3:0 are all set. A run takes 2,560 SRAM operations
+   plus the read latency, about 2.6 us.
+#. ``BIST`` bits 7:4 flag the failed SRAMs, and byte g of ``BIST_ADDR`` is the
+   first failing address of SRAM g, in the order of the March elements.
+
+While BIST runs, edge commands wait and register commands go on. The SRAMs are
+left holding zeros, which does not matter because the queues are empty. BIST on
+the final netlist found the first failing address of each macro in 12 of 12
+cases on the first pass (``make bist-sim``, flow at 348d738).
 
 Host rules
 ----------
@@ -69,15 +196,11 @@ Host rules
 * Issue a ``CTRL`` write with bit 1 (table clear) after changing any neighbour
   list in the fabric's memory, before the first edge that reads the new lists.
   Without it a tile may reuse a table built from the old list and return a
-  wrong count. The clear waits with ``cmd_ready`` low until every queue is
-  empty and every tile idle, so it also acts as a barrier.
+  wrong count. The clear waits with the command stream held until every queue
+  is empty and every tile idle, so it also acts as a barrier.
 * Keep accepting results while commands are sent. A tile is idle only when its
   result has left, so a table clear or a BIST start issued while ``res_ready``
   is held low waits, or is refused, for as long as it is held.
-* Start BIST only with every queue empty and every tile idle, for instance
-  right after a table clear. A start at any other time is refused with error
-  code 3. A start while BIST runs restarts it. Poll ``BIST`` until bits 3:0 are
-  all set.
 * A ``SEED`` write affects only the edges that a tile accepts after it. Counts
   never depend on the seed.
 
@@ -91,52 +214,205 @@ Fabric rules
   end-of-list flags as the Drava-TCA interface, Read streams, defines them.
 * A request may ask for IDs beyond the end of a list. Answer it with one beat
   with no valid field and both flags set.
-* Each tile keeps at most two requests outstanding.
-
-Scan
-----
-
-``test_mode`` is 1 in every test mode and 0 in mission mode. In ``test_mode``
-the reset synchronizer is bypassed, so the tester drives the reset tree
-directly from ``rst_n``.
-
-* Shift. Raise ``scan_en`` with ``test_mode`` high. The cluster samples it
-  through a two-flop synchronizer and keeps every group clock off for 4 more
-  cycles, then shifts group 0, 1, 2 and 3 in consecutive cycles of ``clk``, so
-  each group shifts at 250 MHz and the groups are 1 ns apart.
-* ``scan_phase`` is high in each cycle of ``clk`` that begins with a group 0
-  shift edge. The tester applies and samples chains 8g+k and 32+g on the phase
-  of group g, g cycles after ``scan_phase``. ``scan_in`` and ``scan_out`` have
-  1.6 ns against the shift clock of their chain.
-* Capture. Lower ``scan_en``. The cluster finishes the rotation at group 3,
-  keeps every group off for 4 cycles, gives one capture pulse on all four
-  groups together, and keeps them off until ``scan_en`` rises again.
-  ``scan_phase`` is also high in the cycle of the capture pulse, which tells
-  the tester when to start the next shift.
-* Hold ``test_mode`` stable through a whole test, and change ``scan_en`` only
-  while ``test_mode`` is high. Time the scan data from ``scan_phase`` and not
-  from the tester's own edge of ``scan_en``, because the synchronizer adds 2 to
-  3 cycles.
-* There are 36 chains. Chain 8g+k is chain k of tile g followed by chain k of
-  tile g+4 through a lockup latch, and chains 32 to 35 are the top logic of
-  groups 0 to 3. The chain flops have inverting outputs. The chain order file
-  written by the flow gives the order and polarity of every chain and is part
-  of the hand-off.
+* Each tile keeps at most two requests outstanding, and asks for at most 384
+  IDs in one request.
 
 Power
 -----
 
-The cluster's grid is fed from one bump array on a 50 um pitch over the die,
-with sites alternating between VDD and VSS in both directions, 7 columns by 5
-rows centred on the die. The Drava-TCA specification, Power grid and bumps,
-gives the site coordinates and the M9 feed point of each bump. The chip's bump
-plan must put the same rail on each site.
+The cluster's grid is fed from the chip's 50 um bump array, centred on the
+die. The cluster takes the 45 sites whose centres lie on its die, at
+x = 214.4 + 50i um (i = -4 to 4) and y = 139.7 + 50j um (j = -2 to 2). Sites
+with i + j even are VDD (23 bumps) and the others VSS (22 bumps), so every
+bump's four neighbours are of the other rail. Each pad is taken as 25 x 25 um,
+and a bump feeds its rail on every M9 strap of that rail under its pad. The
+chip's bump plan must put a site at the die centre and the same rail on each
+site.
 
-The cluster holds its static drop within 2.4% of the supply at its measured
-power in each mode, 0.4% in the tile and 2.0% in the top, which is 3% at 1.25
-times that power. The chip's own package and bump drop comes on top of this.
+The static drop limit is shared between the levels: 0.4% in the tile and 2.0%
+in the top at the measured power, which is 3% at 1.25 times that power. The
+chip's own package and bump drop comes on top of this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - power
+     - static drop
+   * - tile, ``func``, ``signoff run`` (f93b954)
+     - 13.18 mW at TT
+     - 0.33%
+   * - cluster, ``func``, ``signoff run`` (ec8c870)
+     - 149.3 mW
+     - 1.50% VDD, 1.77% VSS
+   * - cluster, ``shift`` at 1.25 times power, ``make ir-shift`` (348d738)
+     - random scan fill
+     - 1.18% VDD, 1.42% VSS, 1.57% and 1.83% with the tile's drop
+
+The IR maps of both modes are ``runs/ir_tca_tile_func.png``,
+``runs/ir_tca_tile_shift.png``, ``runs/ir_tca_cluster_func.png`` and
+``runs/ir_tca_cluster_shift.png``, drawn on the first pass's databases (flow at
+348d738).
 
 The IR analysis counts each SRAM as 3 mW in ``func`` and 0.5 mW in ``shift``.
 These are assumed figures for the ``fakeram_256x64`` macro, which has no power
-data of its own. If the chip's memory compiler gives higher figures, the top's
-IR must be run again with them.
+data of its own. If the chip's memory gives higher figures, the top's IR must
+be run again with them.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of the last routed run of each level into
+``build/handoff/`` and reads them back in a fresh session. It never rebuilds a
+level, so ``make tile-gds cluster-gds`` must have run first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corner
+     - built by
+   * - ``tca_tile/tca_tile.lef``
+     - abstract, pins on the south edge, obstructions M1 to M6, M7 free
+     - all
+     - ``make cluster-views``
+   * - ``tca_tile/tca_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the routed tile, propagated clock
+     - SS, TT, FF
+     - ``make cluster-views``
+   * - ``tca_tile/tca_tile.gds``
+     - tile layout
+     - all
+     - ``make tile-gds``
+   * - ``tca_tile/tca_tile.v``
+     - scan-inserted final netlist
+     - all
+     - ``make tile-final``
+   * - ``tca_tile/tca_tile_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the routed tile
+     - SS, TT, FF
+     - ``make tile-final``
+   * - ``tca_tile/constraints/``
+     - ``tca_tile_func.sdc``, ``_shift.sdc``, ``_capture.sdc`` and
+       ``tca_tile_common.tcl``
+     - all
+     - committed
+   * - ``tca_tile/tca_tile_chains.txt``
+     - order and polarity of the 8 chains
+     - all
+     - ``make handoff``
+   * - ``tca_cluster/tca_cluster.gds``
+     - cluster layout with the tile's GDS merged
+     - all
+     - ``make cluster-gds``
+   * - ``tca_cluster/tca_cluster.lef``
+     - abstract of the cluster
+     - all
+     - ``make handoff``
+   * - ``tca_cluster/tca_cluster_ss.lib``, ``_ff.lib``
+     - timing model of the cluster, written with ``clk`` as the only
+       constraint
+     - SS, FF
+     - ``make handoff``
+   * - ``tca_cluster/tca_cluster.v``, ``tca_tile.v``
+     - final netlist of the top, with the tile's alongside
+     - all
+     - ``make cluster-final``
+   * - ``tca_cluster/tca_cluster_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the top
+     - SS, TT, FF
+     - ``make cluster-final``
+   * - ``tca_cluster/constraints/``
+     - ``tca_cluster_func.sdc``, ``_shift.sdc``, ``_capture.sdc`` and
+       ``tca_cluster_common.tcl``
+     - all
+     - committed
+   * - ``tca_cluster/tca_cluster_chains.txt``
+     - order and polarity of the 36 chains, through the tiles
+     - all
+     - ``make handoff``
+
+* The kit has one set of extraction rules, and the finish stage of each level
+  extracts once, so the three SPEF files of a level are one extraction under
+  three names.
+* The SRAM has a typical-only timing view, which every corner takes. The
+  constraints derate its delays by 10%.
+* The Liberty models are written with ``clk`` as the only constraint and no
+  case analysis, so they stand for ``func``. The chip times ``shift`` and
+  ``capture`` on the netlists and SPEF with the mode constraints.
+* The constraint files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
+  which sets each port budget against the mean clock arrival at the port
+  registers. A chip session without that file must give the same reference.
+* The IR maps of both modes are committed in ``runs/``, not built by this
+  target.
+
+Open items
+----------
+
+Each item below stands in ``signoff/pending`` or the README with its figure.
+The cluster figures come from ``signoff run signoff/tca_cluster.toml`` on the
+routed cluster of record (flow at ec8c870), run without the function checks,
+with DRC run apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - cluster hold
+     - -27.7 ps at FF, 336 of 17,561 ``func`` endpoints, led by
+       ``rd7_data[4]`` into its column read register; -10.7 ps at SS
+     - ``signoff run``, slack (ec8c870)
+   * - cluster shift setup
+     - -76.6 ps at SS from ``req_ready`` into the request arbiter's port
+       register (159 endpoints)
+     - same
+   * - cluster output setup
+     - -5.9 ps at SS on ``scan_out[18]`` from tile 6
+     - same
+   * - slew
+     - 3 pins over the 320 ps limit, the group gates' SE pins, worst 416 ps
+       at SS
+     - ``signoff run``, electrical (ec8c870)
+   * - clock slew
+     - 6 clock pins over the 60 ps limit at TT, worst 134 ps; port-register
+       skew passes at 36.6 ps (limit 50 ps)
+     - ``signoff run``, clocks (ec8c870)
+   * - group skew in ``shift``
+     - 115, 137, 171 and 201 ps at SS against 100 ps; separation passes at
+       804 to 886 ps
+     - ``make group-clocks`` (ec8c870)
+   * - flat timing
+     - setup -25.9 ps (``func``) and -76.6 ps (``shift``) at SS, hold -28.7 ps
+       at FF
+     - ``make flat-timing`` (ec8c870)
+   * - ECO stage
+     - none on the routed cluster of record; hold, slew and setup repair and
+       the clock balance on extracted parasitics are still to run
+     - README
+   * - project scripts on the cluster of record
+     - scan shift, BIST and reset simulations, scan-enable settling and
+       ``shift`` IR ran on the first pass's databases only
+     - README (348d738)
+   * - keep-out wiring
+     - 0 cells in the keep-out; its wires are not yet judged on this round's
+       routes
+     - ``check_floorplan.tcl``
+   * - cluster bench goal
+     - not measured in the sign-off run of record (bench left out); the bench
+       gave 3,143 in CI at 5b31079
+     - ``signoff run``, bench
+   * - full sign-off
+     - ``make signoff`` has not yet run as one command from a clean checkout
+     - README
+   * - tile hold margin
+     - +7.1 ps at FF, against +9.6 ps on the first pass
+     - ``signoff run signoff/tca_tile.toml`` (f93b954)
+   * - SRAM power and timing
+     - assumed 3 mW and 0.5 mW, typical-only timing view
+     - assumption
+   * - sensor wiring
+     - no path out of the keep-out reserved
+     - this note

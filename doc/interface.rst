@@ -4,10 +4,10 @@ Drava-TCA interface
 Drava-TCA counts triangles edge by edge. The host sends an edge descriptor
 (a, b) on the command stream, the cluster fetches the neighbour lists of a and
 b from the fabric on the request and read streams, and it returns the number of
-common neighbours of a and b on the result stream. This note gives everything
-that is seen at the ports of ``tca_cluster`` and of the hardened tile
-``tca_tile``. It is written to verify from: every field, register, ordering
-rule and reset rule that a testbench needs is stated here once.
+common neighbours of a and b on the result stream. This note gives what is seen
+at the ports of ``tca_cluster`` and of the hardened tile ``tca_tile``, and it
+is written to verify from. Every field, register, ordering rule and reset rule
+that a testbench needs is stated here once.
 
 Conventions
 -----------
@@ -16,10 +16,12 @@ Conventions
   which both ``valid`` and ``ready`` are high. ``valid`` never waits for
   ``ready``, and a source keeps ``valid`` and its data stable until the beat
   transfers.
-* Vertex IDs are 24 bits. Bit numbers are given from the least significant
-  bit. Reserved fields are sent as zero and ignored on receipt.
-* ``E`` stands for the tile parameter ``ENTRIES_PER_BANK`` (12 as built).
-* Cycles are cycles of ``clk`` at 1.0 GHz.
+* Vertex IDs are 24 bits. Bit numbers count from the least significant bit.
+  Reserved fields are sent as zero and ignored on receipt.
+* ``E`` stands for the tile parameter ``ENTRIES_PER_BANK``, which is 12 as
+  built.
+* Cycles are cycles of ``clk`` at 1.0 GHz. Edge n is the n-th rising edge of
+  ``clk`` after the event named.
 
 Cluster ports
 -------------
@@ -83,12 +85,17 @@ Cluster ports
      - west
      - marks the ``clk`` cycle that begins with a group 0 scan clock edge
 
-Input budgets count from the mean clock arrival at the port registers. Command,
-result-ready and request-ready inputs arrive 0.45 ns after the clock edge, the
-read streams 0.4 ns after it, and every output, ``scan_phase`` included, must be
-valid 0.5 ns before the next edge of ``clk``. ``scan_in`` and ``scan_out`` have 1.6 ns against the shift clock of
-their chain. Every input of a stream is captured in a register, and every output
-of a stream leaves a register.
+Every input of a stream is captured in a register, and every output of a
+stream leaves a register. Budgets count from the mean clock arrival at the port
+registers:
+
+* command, ``res_ready`` and ``req_ready`` inputs arrive at most 0.45 ns after
+  the clock edge, and the read streams at most 0.4 ns after it
+* every output, ``scan_phase`` included, is valid 0.5 ns before the next edge
+  of ``clk``
+* in ``shift``, ``scan_in`` and ``scan_out`` have 1.6 ns against the shift clock
+  of their chain's group; in ``func`` and ``capture`` they take the command and
+  result budgets against ``clk``
 
 Command stream
 --------------
@@ -96,37 +103,41 @@ Command stream
 .. list-table::
    :header-rows: 1
 
-   * - kind (63:62)
-     - 61:59
-     - 58:48
-     - 47:40
-     - 39:32
-     - 31:24
-     - 23:0
-   * - 0, edge
+   * - bits
+     - edge (kind 0)
+     - register write (kind 1)
+     - register read (kind 2)
+   * - 63:62
+     - 0
+     - 1
+     - 2
+   * - 61:59
      - tile number
+     - reserved
+     - reserved
+   * - 58:48
      - tag
-     - vertex a (47:24)
-     -
-     -
+     - tag
+     - tag
+   * - 47:40
+     - vertex a, bits 23:16
+     - register address
+     - register address
+   * - 39:32
+     - vertex a, bits 15:8
+     - reserved
+     - reserved
+   * - 31:24
+     - vertex a, bits 7:0
+     - write data, bits 31:24
+     - reserved
+   * - 23:0
      - vertex b
-   * - 1, register write
+     - write data, bits 23:0
      - reserved
-     - tag
-     - register address
-     - reserved
-     - write data (31:0)
-     -
-   * - 2, register read
-     - reserved
-     - tag
-     - register address
-     - reserved
-     - reserved (31:0)
-     -
 
-Kind 3 is reserved. A command of kind 3 is consumed and answered by an error
-result with code 1.
+Vertex a thus occupies bits 47:24. Kind 3 is reserved. A command of kind 3 is
+consumed and answered by an error result with code 1.
 
 The host orders each edge so that vertex a has the longer neighbour list. The
 count does not depend on that order, but the chunk count and the run time do.
@@ -149,7 +160,7 @@ Result stream
    * - 61:59
      - tile number
      - 0
-     - tile number of an edge command, else 0
+     - 0
    * - 58:48
      - tag of the edge
      - tag of the read
@@ -164,9 +175,10 @@ Result stream
      - error code
 
 One count result is returned for every edge descriptor. The chunk count is the
-number of tables that the tile built for the edge: 0 when it reused the table
-of the previous edge, otherwise at least 1. It saturates at 65,535. Register
-writes return nothing unless they fail.
+number of tables that the tile built for the edge. It is 0 when the tile reused
+the table of the previous edge and at least 1 otherwise, an empty list of a
+included. It saturates at 65,535. Register writes return nothing unless they
+fail. Kind 3 is never sent.
 
 .. list-table:: Error codes
    :header-rows: 1
@@ -194,17 +206,23 @@ Request stream
    * - 60:57
      - request tag
    * - 56:48
-     - count of IDs asked for, 1 to 511
+     - count of IDs asked for
    * - 47:24
      - offset into the neighbour list, in IDs
    * - 23:0
      - vertex ID
 
 A request asks for IDs ``offset`` to ``offset + count - 1`` of the neighbour
-list of the vertex. The fabric answers every request with exactly one response
-on the read stream of the tile that the request names, and answers the requests
-of one tile in request order. Each tile numbers its requests with a 4-bit tag
-that steps by one for each request, starting at 0 after reset.
+list of the vertex. A build request asks for 6E IDs less the IDs that the tile
+took from its spill buffer for the chunk (40 to 72 at E = 12), and a probe
+request for 384 IDs. Each tile numbers its requests with a 4-bit tag that
+starts at 0 after reset and steps by one for each request, and it keeps at
+most two requests outstanding. Requests of different tiles are merged round
+robin, and their order is free.
+
+The fabric answers every request with exactly one response on the read stream
+of the tile that the request names, and answers the requests of one tile in
+request order.
 
 Read streams
 ------------
@@ -230,19 +248,18 @@ A read beat carries four 32-bit fields, field i in bits ``32i+31:32i``.
      - request tag, echoed from the request
 
 Bits 31:25 are equal in the four fields of a beat, and the tile reads them from
-field 0 only. A response holds
-``min(count, L - offset)`` IDs of the list, in list order, four a beat, where
-``L`` is the list's length. Valid fields are packed from field 0, so only the
-last beat may hold fewer than four. If ``offset`` is at or beyond the end of the
-list, the response is one beat with no valid field and with the last-beat and
-end-of-list flags set. The end-of-list flag is set on the last beat exactly when
-``offset + count >= L``.
+field 0 only. A response holds ``min(count, L - offset)`` IDs of the list, in
+list order, four a beat, where ``L`` is the list's length. Valid fields are
+packed from field 0, so only the last beat may hold fewer than four. If
+``offset`` is at or beyond the end of the list, the response is one beat with
+no valid field and with the last-beat and end-of-list flags set. The
+end-of-list flag is set on the last beat exactly when ``offset + count >= L``.
 
 A neighbour list holds each ID at most once.
 
-A tile accepts a beat only when its tag equals the tag of the tile's oldest
-outstanding request. Any other beat is consumed, discarded, and counted in the
-tile's ``STALE`` register.
+A tile takes a beat as data only when it has a request outstanding and the
+beat's tag equals the tag of its oldest outstanding request. Any other beat is
+consumed, discarded, and counted in the tile's ``STALE`` register.
 
 Registers
 ---------
@@ -276,7 +293,7 @@ Registers are 32 bits wide, at 8-bit word addresses.
    * - 0x03
      - ``STATUS``
      - R
-     - see text
+     - 0x0000_FFFF
      - 7:0 tile t idle, 15:8 queue of tile t empty, 16 BIST running
    * - 0x04
      - ``BIST``
@@ -303,18 +320,23 @@ Registers are 32 bits wide, at 8-bit word addresses.
      - ``STALE`` of tile t
      - R
      - 0
-     - read beats discarded by tile t for a wrong tag, wrapping
+     - read beats discarded by tile t, wrapping
 
-After reset ``STATUS`` reads 0x0000_FFFF. Writing ``CTRL`` with several bits set
-performs each action. A write of 0 to ``CTRL`` does nothing.
+Addresses 0x06, 0x07 and 0x20 to 0xFF are unmapped. A tile is idle when it
+holds no accepted edge and no result waiting. ``CTRL`` bits 31:3 are ignored,
+and a write of 0 to ``CTRL`` does nothing beyond the ordering below.
+
+The ``BIST`` done, failed and address fields keep their values until the next
+accepted start or a reset. An accepted start clears them and bit 9 at once.
+Bit 8 falls when all four SRAMs are done.
 
 Hash
 ----
 
-Each tile hashes an ID x with the seed s that it sampled at the start of the
-edge. For output bit j (0 to 7) the mask is ``m_j = K_j xor rotl24(s[23:0], 3j)``
-and ``h_j`` is the parity of ``x and m_j``, where ``rotl24`` rotates a 24-bit
-value left and the constants are
+Each tile hashes an ID x with the seed s that it sampled for the edge. For
+output bit j (0 to 7) the mask is ``m_j = K_j xor rotl24(s[23:0], 3j)`` and
+``h_j`` is the parity of ``x and m_j``, where ``rotl24`` rotates a 24-bit value
+left and the constants are these.
 
 .. list-table::
    :header-rows: 1
@@ -332,14 +354,21 @@ Bits 31:24 of the seed are stored with the table but do not enter the hash.
 Ordering and conflicts
 ----------------------
 
-* Queues. Each tile has a queue of 128 descriptors. An edge command whose
-  tile's queue is full holds ``cmd_ready`` low, and every command behind it
-  waits.
+* Queues. Each tile's queue holds 128 descriptors, besides one prefetched
+  descriptor and the edge that the tile is working on. An edge for a full
+  queue is held in its column's input register, and the next edge for that
+  column in the decoder's edge register. The edge command after those waits at
+  the head of the command stream, and every command behind it waits too. A
+  register command ahead of that point goes on. With every edge sent to one
+  tile that is busy, 134 edge commands transfer before ``cmd_ready`` stays low
+  (131 held in the column and three in the command path).
 * Results. Count results of one tile leave in descriptor order. The order
-  between tiles is free, except that a column merges the results of its two
-  tiles round robin, so while ``res_ready`` is high a result of one tile waits
-  behind at most one result of the other tile of its column. Register read data and error results leave in command
-  order among themselves, and are not ordered against count results.
+  between tiles is free, with one bound: a column merges the results of its
+  two tiles round robin and buffers at most four results between the merge and
+  the port, so a result waiting at the merge sees at most five results of the
+  other tile of its column leave ahead of it. Register data and error results
+  leave in command order among themselves and are not ordered against count
+  results.
 * Seed. A ``SEED`` write reaches every tile within 8 cycles of its command
   handshake. A tile samples the seed when it accepts a descriptor, so the edge
   in flight finishes with the old seed and only edges that a tile accepts later
@@ -347,37 +376,71 @@ Ordering and conflicts
 * Table reuse. A tile keeps its table after an edge. It reuses it for the next
   edge, without a build and with a chunk count of 0, when the table held the
   whole list of its vertex v in one chunk with nothing spilled, one endpoint of
-  the new edge is v, and the sampled seed equals the table's. The other endpoint
-  is then probed. Otherwise a is built and b is probed.
-* Table clear. A ``CTRL`` write with bit 1 waits, holding ``cmd_ready`` low,
-  until every queue is empty and every tile is idle. It then clears every
-  tile's table flag, so it takes effect after every edge accepted before it and
-  before every edge after it. The host must issue it after it changes any
-  neighbour list in the fabric's memory.
-* BIST. A ``CTRL`` write with bit 0 starts BIST only when every queue is empty
-  and every tile is idle. Otherwise it is refused: ``BIST`` bit 9 is set and an
-  error result with code 3 is returned. An accepted start clears bit 9. A start
-  while BIST runs, with the cluster otherwise idle, restarts it. While
-  BIST runs, an edge command at the head of the command stream waits with
-  ``cmd_ready`` low. Register commands go on.
+  the new edge is v, and the sampled seed equals the table's in all 32 bits.
+  The other endpoint is then probed. Otherwise a is built and b is probed.
+* ``CTRL`` writes. A ``CTRL`` write is taken from the command stream only after
+  the command path has held no edge command for 8 cycles, and every command
+  behind it waits until it has been performed. Its actions therefore see every
+  edge command ahead of it in its queue.
+* Table clear. A ``CTRL`` write with bit 1 also waits until every queue is
+  empty and every tile is idle. It then clears every tile's table flag, so it
+  takes effect after every edge accepted before it and before every edge after
+  it. The host must issue it after it changes any neighbour list in the
+  fabric's memory.
+* BIST. A ``CTRL`` write with bit 0 starts BIST only if every queue is empty
+  and every tile is idle when the write is performed. Otherwise it is refused:
+  ``BIST`` bit 9 is set and an error result with code 3 is returned. A write
+  with bits 0 and 1 waits for the clear's condition and is accepted. A start
+  while BIST runs, with the cluster otherwise idle, restarts it. While BIST
+  runs an edge command at the head of the command stream waits, and register
+  commands go on.
 * Register reads. A read returns the value after every earlier write and
-  before every later one.
+  before every later one. ``STATUS``, ``PROBES``, ``BUSY`` and ``STALE`` are
+  copied from the columns and trail the tiles and queues by up to 8 cycles, so
+  a read is not ordered against edge commands and results in flight. They are
+  exact once the cluster has been idle for 8 cycles.
 
 Reset
 -----
 
 ``rst_n`` is asserted asynchronously and must stay low for at least 16 cycles
-of ``clk``. It is synchronized inside the cluster, so the logic leaves reset 2
-to 6 cycles after ``rst_n`` rises. While the logic behind a port is in reset,
-``cmd_ready``, ``req_valid``, ``res_valid`` and every ``rdN_ready`` are low, and
-no transfer takes place. The cluster holds one clock domain, so a reset clears
-the whole cluster: queues, tiles, tables, counters and registers, with ``SEED``
-back at its reset value.
+of ``clk``. The cluster holds one clock domain, so a reset clears the whole
+cluster: queues, tiles, tables, counters and registers, with ``SEED`` back at
+its reset value.
+
+Inside the cluster ``rst_n`` passes a synchronizer and a pipeline of reset
+registers, so each port follows it a few edges later. The table counts edges
+from the change of ``rst_n``. The later edge applies when ``rst_n`` changes
+within the setup window of edge 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - low from edge, after ``rst_n`` falls
+     - high again from edge, after ``rst_n`` rises
+   * - ``cmd_ready``
+     - 3 or 4
+     - 5 or 6
+   * - ``req_valid``, ``res_valid``
+     - 3 or 4
+     - when the cluster has a request or result
+   * - ``rdN_ready``
+     - 4 or 5
+     - 6 or 7
+
+A port takes no transfer between those edges. A handshake at an earlier edge
+after ``rst_n`` falls still completes, and its effect is lost with the reset.
+A command offered while ``cmd_ready`` is low waits and transfers at the first
+edge after ``cmd_ready`` rises.
 
 The fabric must drop every response that it still owes the cluster while
 ``rst_n`` is low. A stale beat that arrives later is discarded and counted in
 ``STALE`` unless its tag happens to equal the tag of the tile's oldest
 outstanding request.
+
+In ``test_mode`` the synchronizer is bypassed, and ``rst_n`` reaches the reset
+registers of the columns and tiles only with the group clock pulses.
 
 Test modes
 ----------
@@ -403,27 +466,32 @@ Test modes
      - one pulse on every group
 
 The cluster is clocked in four groups. Group g holds tiles g and g+4, SRAM g,
-column g and a quarter of the central logic. In ``shift`` the sequencer opens
-group g's clock gate in every cycle whose number, counted from the start of
-shifting, is g modulo 4, so each group shifts at 250 MHz and the groups are 1 ns
-apart. ``scan_phase`` is high in each cycle that begins with a group 0 edge, so
-the tester finds the phase of every group at the boundary.
+column g and a quarter of the central logic. In ``shift`` the sequencer clocks
+group g at every edge whose number, counted from the first shift edge, is g
+modulo 4, so each group shifts at 250 MHz and the groups are 1 ns apart.
+``scan_phase`` is high in each cycle that begins with a group 0 edge, so the
+tester finds the phase of every group at the boundary.
 
-The sequencer never clocks a group while the scan enable seen by the flops is
-settling. ``scan_en`` is synchronized, and shifting stops only at the end of a
-round of four groups, so every group shifts the same number of times. A fall of
-``scan_en`` in a cycle in which ``scan_phase`` is high ends shifting with the
-round that this cycle begins. A fall later in a round may let one more round
-shift, so a tester that counts shifts drops ``scan_en`` in a ``scan_phase``
-cycle. After the last round the sequencer keeps every group gate closed for
-4 cycles, gives one capture pulse to all four groups together, and then keeps
-them closed until ``scan_en`` rises. ``scan_en`` must stay low until the
-capture pulse. After ``scan_en`` rises the sequencer keeps the gates closed for
-4 cycles, then starts shifting at group 0. ``scan_phase`` is also high in the
-cycle of the capture pulse.
+The sequencer samples ``scan_en`` through a two-flop synchronizer and never
+clocks a group while the internal scan enable is settling.
 
-Scan chain 8g+k is chain k of tile g followed by chain k of tile g+4. Chains 32
-to 35 are the central logic of groups 0 to 3. Scan data enters on
+* After ``scan_en`` rises, the first group 0 edge is edge 8, or edge 9 when
+  the rise falls within the setup window of edge 1.
+* Shifting stops only at the end of a round of four groups, so every group
+  shifts the same number of times. A fall of ``scan_en`` in a cycle in which
+  ``scan_phase`` is high ends shifting with the round that this cycle begins.
+  A fall in another cycle of the round lets one more round shift, so a tester
+  that counts shifts drops ``scan_en`` in a ``scan_phase`` cycle.
+* The capture pulse clocks all four groups at the sixth edge after the last
+  group 3 shift edge. ``scan_phase`` is also high in the cycle of the capture
+  pulse. The groups then stay unclocked until ``scan_en`` rises again.
+* ``scan_en`` must stay low from its fall until the capture pulse, and
+  ``test_mode`` must stay high through the whole test.
+
+Scan chain 8g+k is chain k of tile g followed by chain k of tile g+4. Chain
+32+g is the central logic of group g, with a few flops of other groups at its
+head or tail for balance. The ports of chains 8g+k and 32+g keep group g's
+phase. Scan data enters on
 ``scan_in[c]`` and leaves on ``scan_out[c]``. The flops of the chains have
 inverting outputs, so the order and polarity of each chain are given in the
 chain order file that the flow writes.
@@ -465,11 +533,12 @@ column unit.
    * - ``res_valid``, ``res_data``, ``res_ready``
      - out, out, in
      - 1, 59, 1
-     - result: bits 58:0 of the count result
+     - result: 58:48 tag, 47:32 chunk count, 31:0 count
    * - ``res_idle``
      - out
      - 1
-     - no descriptor accepted and unfinished, and no result waiting
+     - low from the edge that takes a descriptor to the edge that hands over
+       its result
    * - ``res_probes``
      - out
      - 3
@@ -477,7 +546,7 @@ column unit.
    * - ``res_stale``
      - out
      - 1
-     - a read beat was discarded for a wrong tag in the previous cycle
+     - a read beat was discarded in the previous cycle
    * - ``cfg_seed``
      - in
      - 32
@@ -485,17 +554,24 @@ column unit.
    * - ``cfg_clear``
      - in
      - 1
-     - one-cycle pulse that clears the table flag; given only while idle
+     - one-cycle pulse that clears the table flag, given only while idle
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
-     - scan controls
+     - scan controls (``test_mode`` has no load in the tile)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
      - scan chains 0 to 7
 
-``desc_ready``, ``fetch_valid``, ``rd_ready`` and ``res_valid`` are low while
-``rst`` is high and in the cycle after it. The tile's latency from the handshake
-of the last probe beat of an edge to ``res_valid`` is at most 8 cycles when the
-beat's IDs meet no bank conflict and the lane FIFOs are empty.
+* ``rst`` must be high for at least one rising edge of ``clk``. In the cluster
+  it rises at edge 3 or 4 after ``rst_n`` falls and falls at edge 5 or 6 after
+  ``rst_n`` rises.
+* ``desc_ready``, ``fetch_valid``, ``rd_ready`` and ``res_valid`` are low while
+  ``rst`` is high, from its first cycle, and in the cycle after it.
+* A tile uses the value of ``cfg_seed`` registered at the edge before the
+  descriptor handshake. ``cfg_clear`` clears the table flag one edge after the
+  edge that samples the pulse.
+* The tile's latency from the handshake of the last probe beat of an edge to
+  ``res_valid`` is at most 8 cycles when the beat's IDs meet no bank conflict
+  and the lane FIFOs are empty.

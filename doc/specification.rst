@@ -11,8 +11,11 @@ fabric and returns counts. It is built in ASAP7 at 1.0 GHz.
 Everything seen at the ports, every field, register and ordering rule, is fixed
 in the Drava-TCA interface. This note describes how the design meets it, cycle
 by cycle where a bench needs the timing, and derives the main sizes and margins.
-Figures marked as estimates rest on the plan and on the platform's Liberty and
-LEF data. They hold until the flow measures them.
+It follows the build: the tile as signed off (tile flow at f93b954) and the
+routed cluster of record (cluster flow at ec8c870). Where the build departs
+from the plan, the section says what changed. Figures marked as estimates rest
+on the plan and on the platform's Liberty and LEF data, and measured figures
+name their run.
 
 Tile
 ----
@@ -161,12 +164,16 @@ buffer and the build goes on.
   sum over its chunks.
 
 Admission rule. Before a build beat is admitted, the spill buffer's free room
-must be at least the IDs in flight plus four. When the rule fails, the
-controller holds ``rd_ready`` low until the IDs in flight have drained and
-checks again. Only if it still fails does the chunk end at that beat boundary.
-The beats of the response after the boundary are drained without insertion and
-fetched again by the next chunk. The decision is taken before admission, so an
-ID is never in two chunks and never lost.
+must be at least the IDs in flight plus four. Because ``rd_ready`` is a
+register, the rule is applied a cycle ahead, and the IDs in flight then also
+count the beat in the port register and the beat that the present ``rd_ready``
+may still admit, four IDs each. With 32 entries the rule reads: spilled IDs,
+plus IDs in the lanes and banks, plus those two beats, at most 28. When the
+rule fails, the controller holds ``rd_ready`` low until the IDs in flight have
+drained and checks again. Only if it still fails does the chunk end at that
+beat boundary. The beats of the response after the boundary are drained without
+insertion and fetched again by the next chunk. The decision is taken before
+admission, so an ID is never in two chunks and never lost.
 
 The plan's rule was to stop when the free room was less than the IDs in flight.
 It fails on a list of 40 IDs that all hash to one bank and slot. The first beat
@@ -351,12 +358,17 @@ for the register that samples it.
      - 3 to 4
      - 5 to 6
 
-A unit's flops take their reset values at the edge after their reset signal
-rises, and run again from the edge after it falls. While a unit is in reset its
-ready and valid outputs are low, and a tile's stay low for one more cycle.
-``cmd_ready`` is low from edge 3 at the latest and every ``rdN_ready`` from
-edge 4. Transfers may still take place on a port in the cycles before the reset
-reaches it, and a beat taken then is dropped with the register that holds it.
+The command decoder, register block and both arbiters have a reset register of
+their own at the depth of the column reset register. A unit's flops take their
+reset values at the edge after their reset signal rises, and run again from the
+edge after it falls. While a unit is in reset its ready and valid outputs are
+low, and a tile's stay low for one more cycle. ``cmd_ready``, ``req_valid`` and
+``res_valid`` are low from edge 3 or 4, and every ``rdN_ready``, which leaves
+the column's read buffer on the tile reset, from edge 4 or 5. After ``rst_n``
+rises, ``cmd_ready`` is high again from edge 5 or 6 and ``rdN_ready`` from
+edge 6 or 7. Transfers may still take place on a port in the cycles before the
+reset reaches it, and a beat taken then is dropped with the register that holds
+it.
 
 The table entries have no reset. Every build starts by clearing its table, and
 reset clears the complete flag, so no entry is read before it is written.
@@ -367,14 +379,19 @@ is cleared asynchronously and the pulse is carried whole down the reset tree,
 so every flop then stays in reset for as long as ``rst_n`` is low plus the 2 to
 3 cycles of release. The rest covers the handshake that reset must clear beyond
 the cluster. The fabric must drop every response that it owes while ``rst_n``
-is low. Every ``rdN_ready`` is low from edge 4 at the latest, so 16 cycles give
-the fabric at least 12 cycles in which nothing is accepted, to flush its return
-path. The 16 cycles also keep the minimum unchanged if timing closure adds a
-register to each of the three stages of the reset tree. The benches apply the
-reset at exactly 16 cycles from a random state.
+is low. Every ``rdN_ready`` is low from edge 5 at the latest, so 16 cycles give
+the fabric at least 11 cycles of ``rst_n`` low in which nothing is accepted, to
+flush its return path. The 16 cycles also keep the minimum unchanged if timing
+closure adds a register to each of the three stages of the reset tree. The
+benches apply the reset at exactly 16 cycles from a random state.
 
 A stale beat that arrives after reset is discarded unless its tag equals the
 tag of the tile's oldest outstanding request, so the fabric's rule is needed.
+
+In ``test_mode`` the reset registers below the central one run on the group
+clocks, which pulse only in shift and capture, and they are scan flops. ATPG
+therefore controls the reset of the columns and tiles, and the central register
+follows ``rst_n`` at the next ``clk`` edge.
 
 Clocks and test
 ---------------
@@ -383,8 +400,11 @@ Clock groups
 ~~~~~~~~~~~~
 
 Group g holds tiles g and g+4, SRAM g, column g and a quarter of the central
-logic. Each group has one clock gate ``tca_clock_gate`` in its column unit,
-driven from ``clk``.
+logic: the command decoder is on group 0, the register block on group 1, the
+request arbiter on group 2 and the result arbiter on group 3. The clock control
+runs on ``clk`` itself. Each group has one clock gate ``tca_clock_gate`` in its
+column unit, driven from ``clk``, with its test enable tied low because the
+sequencer drives its enable in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -425,11 +445,45 @@ nearest to it, because the builder puts macros on a tree of their own.
 The builder balances gated branches against free ones only coarsely, so every
 clock leaf of ``clk`` is then padded ahead of its driver until its mean arrival
 is within 10 ps of the latest leaf at SS, a tile counting one insertion delay
-behind its pin. All four groups, the clock control and every port register
-then sit within about 25 ps of one arrival, which holds group skew,
-separation and port-register skew together. The padding runs at the tree stage
-on placement estimates and is meant to run again on the routed database's
-extracted parasitics.
+behind its pin (``flow/cluster/clock_balance.tcl``). A leaf is padded by one
+buffer in front of its driver, sized by the number of pins it drives, so the
+leaf keeps its slew. All four groups, the clock control and every port register
+then sit close to one arrival, which holds group skew, separation and
+port-register skew together. The trees route on M4 to M7.
+
+The plan offset each group by a buffer chain alone. The first full pass (flow
+at 348d738) built it that way and routed groups whose registers spread over
+131 to 251 ps at SS, with 41 port registers more than 50 ps from the mean. The
+leaf padding replaced it. The measured figures so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - tile insertion delay at SS
+     - 210 ps
+     - first pass, cluster tree stage (348d738)
+   * - tile clock latency and skew at SS
+     - 247 ps and 19 ps
+     - first pass, tile sign-off (3358a10)
+   * - leaf arrivals at the tree stage, four groups
+     - 562 to 614 ps at SS, 2,379 padding buffers
+     - ``clock_tree.tcl`` (ec8c870), placement estimates
+   * - group skew in ``shift``, routed
+     - 115, 137, 171 and 201 ps at SS, against 100 ps
+     - ``make group-clocks`` (ec8c870)
+   * - group separation in ``shift``, routed
+     - 804 to 886 ps, against 800 ps
+     - same
+   * - port-register skew, routed
+     - 36.6 ps at SS, against 50 ps
+     - ``signoff run``, clocks (ec8c870)
+
+On the routed database every group is led by the top's registers arriving after
+the tiles', so the padding must run again on extracted parasitics. The flow has
+no ECO stage yet that does it, and group skew stays open.
 
 In ``shift`` a functional path from group g to group g+1, or from 3 to 0, keeps
 about 1 ns but carries 0.12 ns of uncertainty, because the scan flop's setup
@@ -454,8 +508,13 @@ sequencer clears the hold register.
   until ``scan_en`` rises again.
 * ``scan_phase`` is a register on ``clk`` at the west edge, high in every cycle
   that begins with a group 0 edge and in the cycle of the capture pulse. It is
-  timed in every mode with the output budget of ``res_valid``, because the
-  Drava-TCA interface gives it none of its own.
+  timed in every mode with the output budget of the result stream, 0.5 ns,
+  which the statement of work's port limits do not list for it.
+
+Counted in ``clk`` edges, the first group 0 shift edge is edge 8 after
+``scan_en`` rises (9 when the rise falls within the setup window of edge 1),
+and the capture pulse is the sixth edge after the last group 3 shift edge. The
+capture mode is timed as ``clk`` at 1.0 ns, which bounds those six cycles.
 
 ``scan_en`` is held by case analysis in every mode, so the sign-off modes do
 not time its transition. The settling cycles make that transition safe by
@@ -463,7 +522,9 @@ construction, and an assertion in the sequencer checks that no group clock edge
 follows a change of the internal scan enable within 4 cycles. ``make
 se-settling`` times the hold register and the scan enable tree to every scan
 flop, clock gate test enable and tile ``scan_en`` pin of the routed cluster,
-without case analysis, against that 4-cycle window. The tester needs ``scan_phase``
+without case analysis, against that 4-cycle window (+1,352 ps setup at SS and
++36.3 ps hold at FF on the first pass, flow at 348d738; not yet run on the
+cluster of record). The tester needs ``scan_phase``
 because the divided clocks are internal. It aligns ``scan_in`` and ``scan_out``
 of each chain to the phase of that chain's group.
 
@@ -486,18 +547,31 @@ Scan chains
 * The plan had this latch transparent while the launching clock is low. It then
   opened only at the end of the pulse, which left 0.5 ns from group 3 to
   group 0, and the first layout missed shift setup through it by 29 ps. The
-  pair chains' latches stay transparent while their clock is low, since both
-  tiles of a pair are on one group and the capture is 4 ns later.
-* The flow writes the chain order file with the order and polarity of every
-  chain. A script traces every chain and fails on any other crossing.
+  pair chains' latches (DLLx1 in ``tca_lockup``, placed by the RTL) stay
+  transparent while their clock is low, since both tiles of a pair are on one
+  group and the capture is 4 ns later.
+* The tile flow stitches its eight chains after global placement. It cuts the
+  scan flops into eight strips along x, and each chain climbs the west half of
+  its strip and returns down the east half, so both ends lie at the south pins.
+* The cluster flow orders each group's flops out along the lower half of the
+  group and back along the upper half, so both ends lie towards the west edge,
+  and evens the four top chains to within one flop. Flops lent by a later group
+  go to the head of the short chain and flops of an earlier group to its tail.
+* The flow writes the order and polarity of every chain to the chain order
+  files. ``check_floorplan.tcl`` traces every chain and fails on any other
+  crossing, and ``make scan-sim`` shifts through every chain of the final
+  netlists.
 
 Chain lengths move with E, because each step of E adds about 200 flops to a
-tile. At E = 12 the tile has 5,953 flops and its chains hold 744 or 745 each, so
-a pair chain holds about 1,490. The top has 7,763 flops, of which the 20 of the
-clock control are not scanned, and its four chains hold 1,935 or 1,936 each.
-The top chains are therefore the longest and set the shift length, until the
+tile. The tile in use holds 742 or 743 flops a chain, so a pair chain holds
+1,484 or 1,486. The top's flops, less the 20 of the clock control that are not
+scanned, make four chains of 1,935 or 1,936, with three crossings between
+groups through DHLx1 latches (``make tile-check-final`` and
+``check_floorplan.tcl`` on the closure round). The top chains are therefore the
+longest and set the shift length, 1,936 rounds of four ``clk`` cycles, until the
 pair chains pass them from E = 21. Balance is held at each level, and the chain
-script reports the longest cluster chain.
+script reports the longest cluster chain. The first pass shifted 36 of 36
+chains through its final netlist (``make scan-sim-cluster``, flow at 348d738).
 
 Floorplan and sizes
 -------------------
@@ -636,31 +710,50 @@ of that area up to the final database:
 
 where c is the core side, rounded down to whole pairs of rows (0.54 um), and d
 the die side, with the 1.08 um core margin on each side. The first pass
-measured :math:`A_s` = 4,595.3 um² and 4,931.9 um² of cells and taps on its
-final tile, so g = 1.073.
+measured 4,595.3 um² of scan netlist and 4,931.9 um² of cells and taps on its
+final tile, so g = 1.073 (``final_area_growth`` in ``flow/tile/settings.tcl``).
+The tile in use is synthesized with the array mapping of
+``flow/tile/synth_memories.tcl``, which keeps the RTL's register names, and its
+scan netlist measures :math:`A_s` = 4,577.4 um² (closure round, floorplan
+stage).
 
-* :math:`\sqrt{4{,}595.3 \times 1.073 / 0.54}` = 95.56 um, which rounds down
+* :math:`\sqrt{4{,}577.4 \times 1.073 / 0.54}` = 95.37 um, which rounds down
   to 176 pairs of rows and a core side of 95.04 um.
 * The die side is 97.20 um and the die 9,447.8 um², under the outline goal of
   9,550 um² for ``tca_tile``.
-* The expected final utilization is 4,930.8 / 95.04² = 54.6%.
+* The expected final utilization is 4,911.6 / 95.04² = 54.4%. The final
+  database measured 54.5% (tile flow at f93b954, ``make tile-check-final``).
 
-If the growth repeats, rounding down puts the final figure at 54% or at most
-about 0.6 points above. One more pair of rows would give a 97.74 um die of
-9,553 um², over the goal, so the goal leaves no spare pair. The formula reaches
-that pair when :math:`A_s g` exceeds 95.58² x 0.54 = 4,933.2 um², only 2.4 um²
-above the present 4,930.8 um², so a netlist that grows by 0.05% breaks the
-goal.
+One more pair of rows would give a 97.74 um die of 9,553 um², over the goal, so
+the goal leaves no spare pair. The formula reaches that pair when
+:math:`A_s g` exceeds 95.58² x 0.54 = 4,933.2 um², 21.6 um² (0.4%) above the
+present 4,911.6 um².
 
 The first pass sized its core from the area after placement, with a growth of
 1.02 and rounding up. Its 93.42 um core and 95.58 um die reached 52.9% after
 placement and 56.5% on the final database, because the clock tree and hold
-repair add about 7% to the cell area after placement.
+repair add about 7% to the cell area after placement. A rebuild with 6 ps more
+hold margin on the global routes (be216c0) reached 56.1%, over 54% +/- 2, and
+was taken back, so the tile keeps +7.1 ps of hold at FF.
 
-Every tile pin is on the south edge, with ``clk`` at its middle. The tile has
-373 pins, about 0.26 um of edge each. The stream input, lane FIFOs and
-arbiters sit in one region next to the pins, and the banks are placed around
-it. Tile routing uses M1 to M6, and its supply pins are M6 straps.
+Every tile pin is on the south edge, on M5, with ``clk`` at its middle. The
+tile has 373 pins, about 0.26 um of edge each. West of ``clk`` lie the
+descriptor and fetch ports, ``rst`` and read bits 63:0, next to the edge
+controller's side of the column unit. East of it lie read bits 127:64 with
+``rd_valid`` and ``rd_ready``, then the result, status, configuration and scan
+ports.
+
+The floorplan stage gives the stream input, lane FIFOs and crossbar one region
+at the pins, so that the arbitration loop stays short. The banks ring it, three
+up the west side, two along the north edge and three down the east side, and
+the edge controller, spill buffer and count take the middle. Each region holds
+its registers with their fan-in logic and the area that 54% gives them. The
+regions serve global placement only, and the clock tree stage drops them.
+
+Tile routing uses M2 to M6 for signals and M4 to M6 for the clock. The grid has
+M1 and M2 rails on the 0.54 um row pitch and M5 (0.12 um) and M6 (0.288 um)
+straps on a 5.4 um pitch, and its supply pins are the M6 straps. The abstract
+written for the top blocks M1 to M6 over the whole tile and leaves M7 free.
 
 Top size
 ~~~~~~~~
@@ -726,12 +819,14 @@ the read-stream skid buffers.
      - 26,827
 
 The rows from the descriptor queues to the column configuration make up the
-four column units, 21,937 cells and 6,422 flops in all. After the scan swap the top's
-cells take 4,527.6 um². The first pass's final top has 33,767 cells and 3,394
-taps in 5,426.7 um², about a quarter of the spine's room once the SRAMs and the
-keep-out are taken out. The spine height is therefore set by the crossing wires
-and the SRAMs, as derived below, and not by cell area. With its eight tiles the
-first pass's final cluster holds 277,927 cells, against the statement's 214,000.
+four column units, 21,937 cells and 6,422 flops in all. After the scan swap the
+top's cells take 4,527.6 um². The first pass's final top has 33,767 cells and
+3,394 taps in 5,426.7 um², about a quarter of the spine's room once the SRAMs
+and the keep-out are taken out. The closure round's final top holds 38,035
+cells, with its port buffers, repeaters and clock padding (flow at ec8c870).
+The spine height is therefore set by the crossing wires and the SRAMs, as
+derived below, and not by cell area. With its eight tiles the first pass's
+final cluster holds 277,927 cells, against the statement's 214,000.
 
 Spine
 ~~~~~
@@ -768,7 +863,7 @@ band. At most 70% of them may be used, so the 440 wires need
 440 / (0.7 x 34.3) = 18.3 um of band, 9.2 um above and below the keep-out.
 
 * The wires alone set the spine at 30 + 18.3 = 48.3 um or more.
-* An SRAM placed upright needs 42 um plus a 2 um halo on each side, 46 um.
+* An SRAM placed upright needs 42 um plus a 1 um halo on each side, 44 um.
 * We keep the spine at 60 um. The crossing then uses 43% of the tracks in two
   15 um bands, so the wire count can grow by 60% before it reaches 70%.
 
@@ -776,9 +871,20 @@ The plan's first arrangement, with both arbiters of all eight tiles on one side,
 needed about 690 crossing wires. In two 13 um bands that is 77% of the usable
 tracks at these pitches, over the 70% limit.
 
-SRAM g sits at the outer end of spine segment g with its pins toward the
-segment's logic. The column unit lies between the pin rows of its two tiles.
-The central units sit west and east of the keep-out.
+SRAM g sits at the outer end of spine segment g, centred on the spine's
+height, with its pins toward the segment's logic. SRAMs 0 and 1 stand at the
+west ends of their segments, mirrored (MY) to face east, and SRAMs 2 and 3 at
+the east ends in R0, facing west. Rows are cut 1 um clear of every macro. The
+column unit lies between the pin rows of its two tiles. The flow does not fence
+the central units, and timing-driven placement puts them around the keep-out,
+which the crossing count above took as a west-side arrangement.
+
+The keep-out is a placement blockage with routing obstructions on M1 to M6,
+30 x 30 um at the die centre (x = 199.4 to 229.4 um and y = 124.7 to 154.7 um
+on the 428.8 x 279.4 um die). The grid's rails stop short of its obstructions,
+so the rows across it are split by hand 1 um clear of it. The placed cluster of
+the closure round has no cell in it; its routed wires are not yet judged
+(``check_floorplan.tcl``).
 
 Die outline
 ~~~~~~~~~~~
@@ -803,28 +909,49 @@ about 1,980 um² of die.
    * - 95.58 um, first pass as built
      - 422.32 x 276.16 um
      - 116,627.9 um²
-   * - 97.20 um, planned
+   * - 97.20 um, as built (ec8c870)
      - 428.80 x 279.40 um
      - 119,806.7 um²
 
-The outline goals, set at RTL freeze, are a ``tca_tile`` die of at most
-9,550 um² and a ``tca_cluster`` die of at most 121,000 um². The planned cluster
-keeps 1,193 um² in hand. The cluster goal holds up to a tile side of 97.80 um
-and the tile goal up to 97.72 um, so the tile goal binds first.
+The outline goals, set at RTL freeze, are a ``tca_tile`` die of at most 9,550
+um² and a ``tca_cluster`` die of at most 121,000 um². The cluster as built
+keeps 1,193 um² in hand, and its widest channel measures 8.19 um against the
+limit of 12 um (``check_floorplan.tcl``, closure round). The cluster goal holds
+up to a tile side of 97.80 um and the tile goal up to 97.72 um, so the tile
+goal binds first.
 
 The north row is placed R0 and the south row MX, so every tile's pins face the
-spine. Read streams enter the south edge under their column and climb over the
-south tile on M7 to the column unit. The request port sits on the south edge at
-the centre channel. Command, result, clock, reset and test ports sit on the west
-edge within the spine's height. The top routes signals up to M7, and M8 and M9
-carry only the grid.
+spine. The top routes signals on M2 to M7, and M8 and M9 carry only the grid.
+The ports are placed as below.
+
+* Read streams g and g+4 enter the south edge under column g and climb
+  straight over tile g+4 on M7 to the column unit. Their 260 pins are spread
+  evenly over the tile's width on M7 tracks clear of the supply straps, the
+  two streams' bits interleaved in the order of the tiles' own read pins.
+* The 66 request pins sit on M7 within 12 um of the die's centre line, over
+  the centre channel and the corners of tiles 5 and 6, because the 8 um channel
+  has too few M7 slots between the straps.
+* Command, result, reset and test ports sit on the west edge on M4, within the
+  spine's height, and ``clk`` on the spine's centre line.
+
+The plan left the read streams to the router. On the first pass they found no
+room over the tiles: the global router closes its top layer over a macro whose
+blockage reaches the layer below, so with M7 on top it closed M7 over every
+tile. It left 1,162 units of overflow on M7, and the detailed router took the
+streams up the channels. The flow now gives the global router M8 as its top
+layer, closed everywhere, closes M2 to M6 over every tile, and blocks M2 to M7
+in the south channels from one tile's blockage to the next. On the closure
+round every one of the 1,040 read bits runs over its own tile in the guides,
+with no overflow (``make cluster-grt``, ec8c870).
 
 Power grid and bumps
 --------------------
 
-The tile grid has M1 rails, an M2 overlay and M5 and M6 straps. The top has the
-same grid in the spine, M7 straps over everything joined to the tiles' M6
-pins, and M8 and M9 meshes.
+The tile grid has M1 rails, an M2 overlay and M5 and M6 straps on a 5.4 um
+pitch. The top repeats it in the spine and adds M7 straps of 0.544 um on a
+10.8 um pitch over the whole die, joined to the tiles' M6 supply pins, and M8
+and M9 meshes of 1.6 um straps on a 10 um pitch. The SRAMs' M4 supply pins join
+the spine's M5 straps.
 
 The cluster sits under the chip's bump array on a 50 um pitch, centred on the
 die, with sites at x = W/2 + 50i and y = H/2 + 50j. The cluster takes every site
@@ -843,12 +970,35 @@ power. A static drop scales with the current, so the allowance at the measured
 power is 3% / 1.25 = 2.4%. The drops of the two levels add, and we split the
 2.4% into 0.4% for the tile and 2.0% for the top. The tile's grid is short and
 dense, and every point of it lies within half a strap pitch (2.7 um) of an M6
-pin that the top's M7 straps feed. The top carries the whole cluster current from the
-bumps down through M9, M8 and M7, so it gets the larger share.
+pin that the top's M7 straps feed. The top carries the whole cluster current
+from the bumps down through M9, M8 and M7, so it gets the larger share.
 
 For IR each SRAM counts as 3 mW in ``func`` and 0.5 mW in ``shift``. The
 ``func`` workload has every tile probing random IDs, and the ``shift`` workload
-shifts random data through every chain.
+shifts random data through every chain. The measured drops fit the split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - drop
+     - allowance
+     - run
+   * - tile, ``func``, 13.18 mW
+     - 0.33%
+     - 0.4%
+     - ``signoff run``, ir (f93b954)
+   * - cluster, ``func``, 149.3 mW
+     - 1.50% VDD, 1.77% VSS
+     - 2.0%
+     - ``signoff run``, ir (ec8c870)
+   * - cluster, ``shift`` at 1.25 times power
+     - 1.18% VDD, 1.42% VSS; 1.57% and 1.83% with the tile's drop
+     - 2.5%; 3%
+     - ``make ir-shift`` (348d738)
+
+The ``shift`` figures and the IR maps in ``runs/`` come from the first pass's
+databases, and ``shift`` IR has not yet run on the cluster of record.
 
 Tile port budgets
 -----------------
@@ -907,12 +1057,12 @@ the farthest tile pin.
      - 0.182
 
 After 0.03 ns of setup uncertainty the tile keeps 0.67 ns for its own side of
-each port, which is ample for a port register placed next to the pin. The 0.03 ns minimum is
-below the fastest clock to output of the column register at FF, about 0.04 ns,
-so the top meets it as long as the column's launch clock is not more than about
-10 ps earlier than the tile's mean arrival. The hold of 0 on outputs leaves the
-column's capture register a margin of the tile's own clock to output, about
-0.04 ns at FF. The flat timing of both levels checks both.
+each port, which is ample for a port register placed next to the pin. The 0.03
+ns minimum is below the fastest clock to output of the column register at FF,
+about 0.04 ns, so the top meets it as long as the column's launch clock is not
+more than about 10 ps earlier than the tile's mean arrival. The hold of 0 on
+outputs leaves the column's capture register a margin of the tile's own clock
+to output, about 0.04 ns at FF. The flat timing of both levels checks both.
 
 In ``shift`` the same budgets apply against the 4.0 ns shift clock of the
 tile's group, because the paths and the wires are the same.
