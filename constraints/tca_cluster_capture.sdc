@@ -1,6 +1,6 @@
 # CLOCKS
-# The capture pulse reaches every group together one clk period after the
-# last shift edge, so capture is timed as clk at its full rate.
+# The capture pulse reaches every group together, six clk cycles after the
+# last shift edge. Capture is timed as clk at its full rate, which is tighter.
 create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

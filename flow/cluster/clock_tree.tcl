@@ -222,10 +222,11 @@ report_clock_skew -hold
 detailed_placement
 
 # PORT BUDGETS AGAINST THE TREE
+# The budgets count from registers chosen by their clock arrival, so the wires are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/tca_cluster_func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # TIMING REPAIR
 # The SRAM inputs need about 50 ps of hold at every corner, so hold repair gets a margin.

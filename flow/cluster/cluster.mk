@@ -50,15 +50,16 @@ cluster_inputs_floorplan := $(CLUSTER_ROOT)/flow/cluster/floorplan.tcl $(CLUSTER
 cluster_inputs_global_place := $(CLUSTER_ROOT)/flow/cluster/global_place.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC) $(TILE_VIEW_FILES)
 cluster_inputs_place := $(CLUSTER_ROOT)/flow/cluster/place.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC)
 cluster_inputs_clock_tree := $(CLUSTER_ROOT)/flow/cluster/clock_tree.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC)
-cluster_inputs_global_route := $(CLUSTER_ROOT)/flow/cluster/global_route.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC)
+cluster_inputs_global_route := $(CLUSTER_ROOT)/flow/cluster/global_route.tcl $(CLUSTER_ROOT)/flow/cluster/route_layers.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC)
 cluster_inputs_detail_route := $(CLUSTER_ROOT)/flow/cluster/detail_route.tcl $(CLUSTER_COMMON)
+cluster_inputs_eco := $(addprefix $(CLUSTER_ROOT)/flow/,cluster/eco.tcl cluster/eco_route.tcl cluster/eco_vt.tcl common/eco.tcl cluster/clock_balance.tcl cluster/route_layers.tcl) $(CLUSTER_COMMON) $(CLUSTER_SDC)
 cluster_inputs_finish := $(CLUSTER_ROOT)/flow/cluster/finish.tcl $(CLUSTER_COMMON)
 
 .PHONY: cluster-stamp-force
 $(CLUSTER_STAMPS)/%.sha: cluster-stamp-force
 	@$(CLUSTER_ROOT)/scripts/stamp.sh $@ $(cluster_inputs_$*)
 
-.PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-gds cluster-report cluster-picture cluster-early
+.PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-gds cluster-report cluster-picture cluster-early
 
 # TILE VIEWS
 # Each corner is written in a session of its own.
@@ -87,6 +88,21 @@ cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
 
 $(CLUSTER_BUILD)/floorplan.odb: $(CLUSTER_BUILD)/synth/1_synth.v $(CLUSTER_STAMPS)/floorplan.sha
 	$(call cluster_stage,floorplan)
+	python3 $(CLUSTER_ROOT)/flow/cluster/power_sources.py --check $(CLUSTER_BUILD)/power_sources.txt $(CLUSTER_ROOT)/signoff/tca_cluster.toml
+
+# BUMP FEED POINTS
+# Sign-off takes the feed points from signoff/tca_cluster.toml, which must hold
+# the floorplan's bump sites: the floorplan stage stops when they differ, and
+# power-sources writes them in. The case moves one site by 1.62 um.
+.PHONY: power-sources power-sources-case
+power-sources: $(CLUSTER_BUILD)/floorplan.odb
+	python3 $(CLUSTER_ROOT)/flow/cluster/power_sources.py $(CLUSTER_BUILD)/power_sources.txt $(CLUSTER_ROOT)/signoff/tca_cluster.toml
+
+power-sources-case:
+	cp $(CLUSTER_ROOT)/signoff/tca_cluster.toml $(CLUSTER_BUILD)/power_sources_case.toml
+	if python3 $(CLUSTER_ROOT)/flow/cluster/power_sources.py --check $(CLUSTER_ROOT)/tests/cases/ir_sites_moved.txt \
+	  $(CLUSTER_BUILD)/power_sources_case.toml; then echo "ir_sites_moved.txt: did not fail"; exit 1; \
+	else echo "ir_sites_moved.txt: failed as expected"; fi
 
 # PLACEMENT, SCAN STITCHING AND REPAIR
 cluster-place: $(CLUSTER_BUILD)/place.odb
@@ -114,10 +130,32 @@ cluster-route: $(CLUSTER_BUILD)/route.odb
 $(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/global_route.odb $(CLUSTER_STAMPS)/detail_route.sha
 	$(call cluster_stage,detail_route)
 
+# ECO ON THE ROUTED DATABASE
+# Clock leaves and tie cells at the slow corner, then the functional repairs at
+# both corners, then shift at each corner alone, then one route of the whole
+# block, then threshold-voltage swaps that keep every wire.
+cluster-eco: $(CLUSTER_BUILD)/eco_vt.odb
+
+$(CLUSTER_BUILD)/eco_vt.odb: $(CLUSTER_BUILD)/route.odb $(CLUSTER_STAMPS)/eco.sha $(TILE_VIEW_FILES)
+	for step in clock func shift_slow shift_fast; do \
+	  export ECO_STEP=$$step; \
+	  case $$step in clock|shift_slow) export FLOW_CORNERS=slow;; shift_fast) export FLOW_CORNERS=fast;; *) export FLOW_CORNERS="slow fast";; esac; \
+	  $(CLUSTER_OPENROAD) flow/cluster/eco.tcl > $(CLUSTER_BUILD)/eco_$$step.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/eco_$$step.log; exit 1; }; \
+	  grep '^eco:' $(CLUSTER_BUILD)/eco_$$step.log; \
+	done
+	$(call cluster_stage,eco_route)
+	grep '^eco:' $(CLUSTER_BUILD)/eco_route.log
+	for step in vt_func vt_shift_slow vt_shift_fast; do \
+	  export ECO_STEP=$$step; \
+	  case $$step in vt_shift_slow) export FLOW_CORNERS=slow;; vt_shift_fast) export FLOW_CORNERS=fast;; *) export FLOW_CORNERS="slow fast";; esac; \
+	  $(CLUSTER_OPENROAD) flow/cluster/eco_vt.tcl > $(CLUSTER_BUILD)/eco_$$step.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/eco_$$step.log; exit 1; }; \
+	  grep '^eco:' $(CLUSTER_BUILD)/eco_$$step.log; \
+	done
+
 # FILL, NETLIST, PARASITICS AND GDS
 cluster-final: $(CLUSTER_BUILD)/final/6_final.odb
 
-$(CLUSTER_BUILD)/final/6_final.odb: $(CLUSTER_BUILD)/route.odb $(CLUSTER_STAMPS)/finish.sha
+$(CLUSTER_BUILD)/final/6_final.odb: $(CLUSTER_BUILD)/eco_vt.odb $(CLUSTER_STAMPS)/finish.sha
 	$(call cluster_stage,finish)
 
 cluster-gds: $(CLUSTER_BUILD)/final/6_final.gds

@@ -1,7 +1,7 @@
 source flow/common/asap7_liberty.tcl
 source flow/cluster/views.tcl
 
-read_db $::env(CLUSTER_BUILD)/route.odb
+read_db $::env(CLUSTER_BUILD)/eco_vt.odb
 
 # FILL
 # Rows take the implant of the cells beside them, so every flavour's fill is offered.

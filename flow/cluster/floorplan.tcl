@@ -134,7 +134,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CLUSTER GRID
 # The spine repeats the tile's rails and M5/M6 straps. M7 straps cross every
 # tile's M6 supply straps, and M8 and M9 meshes at a 10 um pitch put straps of
-# both nets under every 16 um bump pad.
+# both nets under every 25 um bump pad.
 define_pdn_grid -name cluster -voltage_domains CORE
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

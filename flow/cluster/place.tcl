@@ -159,6 +159,13 @@ scan_write_order $::env(CLUSTER_BUILD)/scan/chains.txt $chains $ports
 # to the tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
+# TIE CELLS
+# Synthesis left one tie cell for the group gates' test enables in all four columns, and its net across the die
+# missed the slew limit by 100 ps. Each tied pin gets a tie cell of its own beside it.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 1 $tie
+}
+
 # REPAIR
 # Nets along the spine run up to 400 um, so repeaters go in every 120 um ahead of the slew repair that routing
 # would otherwise leave to the ECO.

@@ -33,12 +33,13 @@ report_clock_latency
 detailed_placement
 
 # PORT BUDGETS AGAINST THE TREE
-# The budgets count from the mean clock arrival at the registers, which exists only now.
+# The budgets count from the mean clock arrival at the registers, which exists only now, and from the register
+# nearest it when the constraints are read, so the tree's wires are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/tca_tile_func.sdc
 unset_case_analysis [get_ports $scan_enable_port]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"

@@ -1,7 +1,7 @@
 source flow/tile/settings.tcl
 source flow/common/asap7_liberty.tcl
 
-read_db $::env(TILE_BUILD)/route.odb
+read_db $::env(TILE_BUILD)/eco.odb
 
 # FILL
 # Gaps take the implant of the cells beside them, so every flavour's fill is offered.

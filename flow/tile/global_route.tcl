@@ -3,10 +3,6 @@ source flow/common/asap7_liberty.tcl
 
 read_db $::env(TILE_BUILD)/clock_tree.odb
 set_dont_use $dont_use_cells
-set ::clock_tree_built 1
-read_sdc constraints/tca_tile_func.sdc
-unset_case_analysis [get_ports $scan_enable_port]
-set_propagated_clock [all_clocks]
 source flow/common/parasitics_asap7.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
@@ -19,7 +15,13 @@ pin_access
 global_route -congestion_iterations $route_iterations -congestion_report_file $::env(TILE_BUILD)/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# The port budgets count from the register nearest the mean clock arrival when the constraints are read, so they are
+# read once the routes give the clock its wires.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/tca_tile_func.sdc
+unset_case_analysis [get_ports $scan_enable_port]
+set_propagated_clock [all_clocks]
 # Routed, a repair buffer's 53-pin net came out 20 ps over the 320 ps slew limit at the slow corner, so repair
 # aims 15% below the limits here.
 repair_design -slew_margin 15 -cap_margin 15

@@ -32,6 +32,7 @@ set min_clock_layer M4
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 12.0 ;# ps; flat timing of the cluster reads hold inside a tile 4 to 6 ps worse than the tile alone
+set eco_hold_margin 15.0 ;# ps, on the routed wires; the routed tile kept 7 ps of the 12 asked on global routes
 
 # ROUTING
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2}

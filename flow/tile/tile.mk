@@ -35,13 +35,14 @@ tile_inputs_place := $(TILE_ROOT)/flow/tile/place.tcl $(TILE_COMMON) $(TILE_SDC)
 tile_inputs_clock_tree := $(TILE_ROOT)/flow/tile/clock_tree.tcl $(TILE_COMMON) $(TILE_SDC)
 tile_inputs_global_route := $(TILE_ROOT)/flow/tile/global_route.tcl $(TILE_COMMON) $(TILE_SDC)
 tile_inputs_detail_route := $(TILE_ROOT)/flow/tile/detail_route.tcl $(TILE_COMMON)
+tile_inputs_eco := $(TILE_ROOT)/flow/tile/eco.tcl $(TILE_COMMON) $(TILE_SDC)
 tile_inputs_finish := $(TILE_ROOT)/flow/tile/finish.tcl $(TILE_COMMON)
 
 .PHONY: tile-stamp-force
 $(TILE_STAMPS)/%.sha: tile-stamp-force
 	@$(TILE_ROOT)/scripts/stamp.sh $@ $(tile_inputs_$*)
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-report tile-image tile-early tile-check
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-report tile-image tile-early tile-check
 
 # SYNTHESIS
 tile-synth: $(TILE_BUILD)/synth/1_synth.v
@@ -87,11 +88,17 @@ tile-route: $(TILE_BUILD)/route.odb
 $(TILE_BUILD)/route.odb: $(TILE_BUILD)/global_route.odb $(TILE_STAMPS)/detail_route.sha
 	$(call tile_stage,detail_route)
 
+# ECO ON THE ROUTED DATABASE
+tile-eco: $(TILE_BUILD)/eco.odb
+
+$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/route.odb $(TILE_STAMPS)/eco.sha
+	$(call tile_stage,eco)
+
 # FILL, NETLIST, PARASITICS AND GDS
 # The GDS is streamed by the flow's KLayout step from the final DEF, which is put where that step looks for it.
 tile-final: $(TILE_BUILD)/final/6_final.odb
 
-$(TILE_BUILD)/final/6_final.odb: $(TILE_BUILD)/route.odb $(TILE_STAMPS)/finish.sha
+$(TILE_BUILD)/final/6_final.odb: $(TILE_BUILD)/eco.odb $(TILE_STAMPS)/finish.sha
 	$(call tile_stage,finish)
 
 tile-gds: $(TILE_BUILD)/final/6_final.gds
