@@ -54,8 +54,11 @@ puts "group clocks: [llength $clock_pins] clock pins, $core_only on clk alone, [
 if {[llength $misplaced]} { fail "group membership: [llength $misplaced] clock pins misplaced, [lrange $misplaced 0 3]" }
 
 # SKEW
-# Arrivals are the late and early arrivals of the rising shift edge, with
-# the constraints' derates, so skew is the latest minus the earliest.
+# A register's arrival is taken midway between the early and the late arrival
+# of the rising shift edge, as sign-off takes clock latency for port skew, and
+# skew is the latest minus the earliest. The early-to-late span is printed too:
+# it adds the 5% derate of the whole insertion delay, which the timing checks
+# take back as clock reconvergence pessimism, so it is not judged.
 for {set g 0} {$g < $group_count} {incr g} {
   if {![llength $late($g)]} {
     fail "group $g reaches no register"
@@ -63,15 +66,18 @@ for {set g 0} {$g < $group_count} {incr g} {
   }
   set latest($g) [tcl::mathfunc::max {*}$late($g)]
   set earliest($g) [tcl::mathfunc::min {*}$early($g)]
-  set skew [expr {$latest($g) - $earliest($g)}]
-  puts [format "group %d: %d registers, rising edge at %.1f to %.1f ps, skew %.1f ps" $g [llength $late($g)] $earliest($g) $latest($g) $skew]
+  set middles [lmap first $early($g) last $late($g) {expr {($first + $last) / 2}}]
+  set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
+  puts [format "group %d: %d registers, rising edge at %.1f to %.1f ps, skew %.1f ps; early to late %.1f to %.1f ps (%.1f ps)" \
+    $g [llength $late($g)] [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $skew \
+    $earliest($g) $latest($g) [expr {$latest($g) - $earliest($g)}]]
   set spans {}
-  foreach owner $members($g) first $early($g) last $late($g) {
+  foreach owner $members($g) middle $middles {
     if {[dict exists $spans $owner]} {
       lassign [dict get $spans $owner] count low high
-      dict set spans $owner [list [incr count] [expr {min($low, $first)}] [expr {max($high, $last)}]]
+      dict set spans $owner [list [incr count] [expr {min($low, $middle)}] [expr {max($high, $middle)}]]
     } else {
-      dict set spans $owner [list 1 $first $last]
+      dict set spans $owner [list 1 $middle $middle]
     }
   }
   foreach owner [lsort [dict keys $spans]] {

@@ -128,7 +128,8 @@ se-settling: $(PHYS_FLAT_INPUTS)
 # BAD INPUTS
 # Each case spoils a copy of a database, and the check must fail on the item
 # named with it. Flat timing must fail on a tile netlist with an unknown cell,
-# on a missing SPEF and on a tile SPEF without one port net. Scan enable
+# on a missing SPEF and on a tile SPEF without one port net. Group skew must
+# fail with one clock leaf of group 3 slowed down in the cluster SPEF. Scan enable
 # settling must fail with one tile's scan_en tied low and against a window of
 # one cycle.
 PHYS_CASES := \
@@ -168,10 +169,13 @@ phys-cases: $(PHYS_FLAT_INPUTS)
 	sh tests/cases/phys_flat_unknown_cell.sh $(PHYS_TILE_NETLIST) $$netlist || status=1; \
 	spef=$(PHYS_BUILD)/cases/phys_flat_spef_drop_port_net.spef; \
 	sh tests/cases/phys_flat_spef_drop_port_net.sh $(or $(subst CORNER,slow,$(PHYS_TILE_SPEF)),$(PHYS_BUILD)/tca_tile_estimate_slow.spef) $$spef || status=1; \
+	slow_leaf=$(PHYS_BUILD)/cases/phys_group_slow_leaf.spef; \
+	sh tests/cases/phys_group_slow_leaf.sh $(or $(subst CORNER,slow,$(PHYS_CLUSTER_SPEF)),$(PHYS_BUILD)/tca_cluster_estimate_slow.spef) $$slow_leaf || status=1; \
 	cut=$(PHYS_BUILD)/cases/phys_settling_cut_tile.v; \
 	sh tests/cases/phys_settling_cut_tile.sh $(PHYS_CLUSTER_NETLIST) $$cut || status=1; \
 	for entry in "FLAT_TILE_NETLIST=$$netlist:unlinked instances" "FLAT_TILE_SPEF=$(PHYS_BUILD)/cases/missing.spef:is missing" \
 	  "FLAT_TILE_SPEF=$$spef:parasitics" \
+	  "FLAT_CLUSTER_SPEF=$$slow_leaf FLAT_MODE=shift FLAT_CHECKS=group_clocks:group 3 skew" \
 	  "FLAT_CLUSTER_NETLIST=$$cut FLAT_MODE=capture FLAT_CHECKS=se_settling:settling tile scan flops.*not reached" \
 	  "FLAT_SE_WINDOW=1 FLAT_MODE=capture FLAT_CHECKS=se_settling:settling tile scan flops: setup slack -"; do \
 	  setting=$${entry%%:*}; message=$${entry#*:}; corner=slow; \
