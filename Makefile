@@ -15,6 +15,7 @@ all: tile-gds cluster-gds
 -include flow/checks/checks.mk
 -include flow/ir/ir.mk
 -include flow/handoff/handoff.mk
+-include flow/pictures/pictures.mk
 
 # MODEL
 model-test:
@@ -50,6 +51,7 @@ check-flow:
 	$(MAKE) tile-gpl
 	$(MAKE) tile-early tile-check TILE_JUDGED_ODB=$(CURDIR)/build/tca_tile/place_gpl.odb
 	$(MAKE) cluster-early CLUSTER_JUDGED=$(CURDIR)/build/tca_cluster/synth/1_synth.v TILE_STAGE=place_gpl
+	$(MAKE) power-sources-case
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at both levels,
@@ -62,7 +64,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-cluster || status=1; \
-	for target in formal scan-sim reset-sim bist-sim flat-timing group-clocks se-settling tile-check-final cluster-check ir-shift ir-maps; do \
+	for target in formal scan-sim reset-sim bist-sim flat-timing group-clocks se-settling tile-check-final cluster-check ir-shift ir-maps cluster-floorplan-picture phys-cases ir-cases power-sources-case floorplan-picture-case; do \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
