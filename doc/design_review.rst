@@ -95,9 +95,10 @@ of ``tests/test_model.py`` (``make model-test``).
      - Every path between groups is register to register with little logic,
        and the flow times ``shift`` as well as ``func`` before routing.
      - sign-off timing of ``shift`` at both corners and ``make flat-timing``.
-       Open: the routed cluster misses ``shift`` setup by 76.6 ps at SS on
-       ``req_ready`` into the request port register, a port path
-       (``signoff run`` at ec8c870, signoff/pending)
+       The routed cluster of ec8c870 missed ``shift`` setup by 76.6 ps at SS
+       on ``req_ready`` into the request port register, a port path; after
+       the ECO stage (83412b8) ``shift`` setup passes (``signoff run``,
+       runs/closure_2.rst)
    * - R9
      - Pair chains grow by about 50 flops a step of ``ENTRIES_PER_BANK`` while
        top chains stay near 1,225, so one 5% bound over all cluster chains
@@ -210,9 +211,9 @@ found by the runs named, not by a review, and none of them has had one yet.
      - high
      - Every clock leaf padded to within 10 ps of the latest at the tree
        stage, a tile counted one insertion delay behind its pin.
-     - ``make group-clocks``: 115 to 201 ps at SS on the routed cluster of
-       ec8c870, still over 100 ps and open; port-register skew 36.6 ps
-       (``signoff run``, clocks)
+     - ``make group-clocks`` after the ECO stage (83412b8), on midway
+       arrivals: 45.6, 63.4, 76.6 and 115.5 ps at SS, group 3 open;
+       port-register skew 28.9 ps (``signoff run``, clocks)
    * - L3
      - The global router closed M7 over every tile while M7 was its top
        layer, so the read streams ran in the channels and left 1,162 units of

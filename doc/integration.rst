@@ -10,9 +10,9 @@ interface, and its design is in the Drava-TCA specification. These notes give
 what the chip around it must do, and what is still open.
 
 The block is not signed off. The tile is (``signoff run signoff/tca_tile.toml``
-ends in SIGNOFF PASS, tile flow at f93b954). The cluster of record was routed
-with the flow at ec8c870 on that tile's views, and its misses are listed under
-Open items. Every cluster figure rests on the tile's views and on the SRAM's
+ends in SIGNOFF PASS after the tile's ECO stage, flow at 83412b8). The cluster
+of record was routed with the flow at ec8c870 and taken through its ECO stage
+at 83412b8 on that tile's views, and its misses are listed under Open items. Every cluster figure rests on the tile's views and on the SRAM's
 typical-only model, so it is an estimate.
 
 Placement and pins
@@ -87,7 +87,8 @@ apart. They never leave the block.
   beside the pin, and its column's tree. Every clock leaf is padded to the
   latest one at the tree stage, where the leaves of the four groups lay within
   562 to 614 ps at SS (closure round, placement estimates, ``clock_tree.tcl``).
-  The routed trees are not yet balanced again (see Open items).
+  Routed, group 3's top registers arrive up to 90 ps after its tiles' (see
+  Open items).
 * The tile's views are written with a 20 ps edge at its clock pin. The tile's
   registers see that edge about one insertion delay later, 210 ps at SS on the
   first full pass (flow at 348d738).
@@ -352,8 +353,8 @@ Open items
 
 Each item below stands in ``signoff/pending`` or the README with its figure.
 The cluster figures come from ``signoff run signoff/tca_cluster.toml`` on the
-routed cluster of record (flow at ec8c870), run without the function checks,
-with DRC run apart.
+cluster after its ECO stage (flow at 83412b8, on the routed cluster of
+ec8c870), and the tile's from the tile after its own ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -362,54 +363,32 @@ with DRC run apart.
      - figure
      - run
    * - cluster hold
-     - -27.7 ps at FF, 336 of 17,561 ``func`` endpoints, led by
-       ``rd7_data[4]`` into its column read register; -10.7 ps at SS
-     - ``signoff run``, slack (ec8c870)
-   * - cluster shift setup
-     - -76.6 ps at SS from ``req_ready`` into the request arbiter's port
-       register (159 endpoints)
-     - same
-   * - cluster output setup
-     - -5.9 ps at SS on ``scan_out[18]`` from tile 6
-     - same
-   * - slew
-     - 3 pins over the 320 ps limit, the group gates' SE pins, worst 416 ps
-       at SS
-     - ``signoff run``, electrical (ec8c870)
+     - -1.5 ps at FF, one endpoint, ``rd7_data[4]`` into its column read
+       register (before the ECO -27.7 ps, 336 endpoints)
+     - ``signoff run``, slack
    * - clock slew
-     - 6 clock pins over the 60 ps limit at TT, worst 134 ps; port-register
-       skew passes at 36.6 ps (limit 50 ps)
-     - ``signoff run``, clocks (ec8c870)
+     - 3 clock pins over the 60 ps limit at TT, worst 115.6 ps; port-register
+       skew passes at 28.9 ps (limit 50 ps)
+     - ``signoff run``, clocks
+   * - static IR
+     - 2.66% on VDD at the floorplan's bump feed points (limit 2.0%); 1.50%
+       and 1.78% at the first pass's, 1.62 um lower
+     - ``signoff run``, ir
    * - group skew in ``shift``
-     - 115, 137, 171 and 201 ps at SS against 100 ps; separation passes at
-       804 to 886 ps
-     - ``make group-clocks`` (ec8c870)
+     - 45.6, 63.4, 76.6 and 115.5 ps at SS on midway arrivals against
+       100 ps; separation passes at 826 ps or more
+     - ``make group-clocks``
    * - flat timing
-     - setup -25.9 ps (``func``) and -76.6 ps (``shift``) at SS, hold -28.7 ps
-       at FF
-     - ``make flat-timing`` (ec8c870)
-   * - ECO stage
-     - none on the routed cluster of record; hold, slew and setup repair and
-       the clock balance on extracted parasitics are still to run
-     - README
+     - setup -13.8 ps at SS on ``scan_out[16]`` (``func``, ``capture``),
+       hold -1.8 ps at FF
+     - ``make flat-timing``
    * - project scripts on the cluster of record
      - scan shift, BIST and reset simulations, scan-enable settling and
-       ``shift`` IR ran on the first pass's databases only
-     - README (348d738)
-   * - keep-out wiring
-     - 0 cells in the keep-out; its wires are not yet judged on this round's
-       routes
-     - ``check_floorplan.tcl``
-   * - cluster bench goal
-     - not measured in the sign-off run of record (bench left out); the bench
-       gave 3,143 in CI at 5b31079
-     - ``signoff run``, bench
+       ``shift`` IR have not been rerun on the databases after the ECO
+     - README
    * - full sign-off
      - ``make signoff`` has not yet run as one command from a clean checkout
      - README
-   * - tile hold margin
-     - +7.1 ps at FF, against +9.6 ps on the first pass
-     - ``signoff run signoff/tca_tile.toml`` (f93b954)
    * - SRAM power and timing
      - assumed 3 mW and 0.5 mW, typical-only timing view
      - assumption

@@ -471,19 +471,27 @@ leaf padding replaced it. The measured figures so far:
    * - leaf arrivals at the tree stage, four groups
      - 562 to 614 ps at SS, 2,379 padding buffers
      - ``clock_tree.tcl`` (ec8c870), placement estimates
-   * - group skew in ``shift``, routed
-     - 115, 137, 171 and 201 ps at SS, against 100 ps
-     - ``make group-clocks`` (ec8c870)
+   * - group skew in ``shift``, routed, midway arrivals
+     - 45.6, 63.4, 76.6 and 115.5 ps at SS, against 100 ps
+     - ``make group-clocks`` after the ECO stage (83412b8 on ec8c870)
    * - group separation in ``shift``, routed
-     - 804 to 886 ps, against 800 ps
+     - 826 to 886 ps, against 800 ps
      - same
    * - port-register skew, routed
-     - 36.6 ps at SS, against 50 ps
-     - ``signoff run``, clocks (ec8c870)
+     - 28.9 ps at SS, against 50 ps
+     - ``signoff run``, clocks, same database
 
-On the routed database every group is led by the top's registers arriving after
-the tiles', so the padding must run again on extracted parasitics. The flow has
-no ECO stage yet that does it, and group skew stays open.
+Group skew is taken on each register's arrival midway between its early and
+late arrival, as sign-off takes clock latency. The span from the earliest
+early to the latest late arrival adds the 5% derate of the whole insertion
+delay, which the timing checks take back as common path pessimism; it is
+printed beside the skew (116 to 189 ps at SS).
+
+On the routed database group 3's top registers arrive up to 90 ps after its
+tiles' registers: leaves padded at the tree stage on placement estimates came
+out up to 70 ps later once routed. A rebalance on extracted parasitics in the
+ECO stage was tried and not kept (runs, second closure round), and group 3's
+skew stays open.
 
 In ``shift`` a functional path from group g to group g+1, or from 3 to 0, keeps
 about 1 ns but carries 0.12 ns of uncertainty, because the scan flop's setup

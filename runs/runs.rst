@@ -120,6 +120,36 @@ are estimates.
      - 0 (router), DRC pass
      - 38,035 top cells, die 428.8 x 279.4 um
      - closure_1.rst
+   * - 83412b8 ECO on the route of 5ebad5e
+     - tile
+     - GDS, full sign-off (SIGNOFF PASS, 28 checks)
+     - +33.9 / +2,944
+     - 0
+     - +13.6
+     - 0
+     - 0 (router and deck)
+     - 516 hold buffers, 54.9% final
+     - closure_2.rst
+   * - 83412b8 ECO on the route of ec8c870, tile views of the tile above
+     - cluster
+     - GDS, full sign-off with DRC
+     - 0.0 / passes
+     - 0
+     - -1.5
+     - 0
+     - 0 (router), DRC pass
+     - tie cells, 1,415 new cells in the functional step and 267 in the shift step, 3 threshold-voltage swaps
+     - closure_2.rst
+   * - clock leaves rebalanced on routed parasitics (not kept)
+     - cluster
+     - full reroute, flow report only
+     - -67.0 / not judged
+     - -206.6
+     - -11.0
+     - 0
+     - not judged
+     - 349 padding buffers taken off, 9 added
+     - closure_2.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and

@@ -9,23 +9,23 @@ lists from the fabric, runs SRAM BIST and divides the clock into four staggered
 shift clocks for scan. The tile `tca_tile` is hardened once and placed eight
 times in `tca_cluster`.
 
-![cluster layout](runs/tca_cluster_final.png)
+![cluster floorplan](runs/tca_cluster_floorplan.svg)
 
 ## Status
 
-The tile is signed off: `signoff run signoff/tca_tile.toml` ends in SIGNOFF
-PASS (27 checks) on the tile rebuilt at 97.2 um with the synthesis hook that
-keeps the RTL's register names (tile flow at 5ebad5e, the same as f93b954).
-**The cluster is not signed off.** It was rebuilt to GDS with the fixes of
-this round (flow at ec8c870: ports buffered, clock leaves balanced, read
-streams over the tiles, new lockup latches) on the views of that tile, and
-judged by `signoff run` without the function checks, which do not depend on the
-layout and passed in CI. That run ends in SIGNOFF FAIL with slack, clocks and
-electrical open and the goal on the bench figure unmeasured (the bench was left
-out); DRC ran apart. The flow has no ECO stage on the routed cluster yet.
-Cluster rows below marked "first pass" come from the runs at 348d738.
-Every miss stands in `signoff/pending` with its figure, and the runs are
-recorded in [runs/](runs/runs.rst) ([closure round](runs/closure_1.rst)).
+**The block is not signed off.** The tile is: `signoff run signoff/tca_tile.toml`
+ends in SIGNOFF PASS (28 checks) on the tile after its ECO stage (tile flow at
+83412b8 from its routed database of 5ebad5e). The cluster's ECO stage (flow at
+83412b8, run on the routed cluster of ec8c870 with the views of that tile)
+leaves `signoff run signoff/tca_cluster.toml` at SIGNOFF OPEN with four small
+misses, each in `signoff/pending` with its figure and cause: hold -1.5 ps at
+FF on one port path, 3 clock pins over the clock slew limit, static IR on VDD
+2.66% with the floorplan's bump feed points, and in the project's own checks
+group 3's skew (115.5 ps) and flat timing (-13.8 ps setup). `make signoff` has
+not yet run as one command from a clean checkout: the ECO stages ran on the
+previous round's routes, and the simulations, shift IR and settling check ran
+on older databases. The runs are recorded in [runs/](runs/runs.rst)
+([second closure round](runs/closure_2.rst), [first](runs/closure_1.rst)).
 Cluster figures rest on the tile's views and on the SRAM's typical-only model,
 so they are estimates.
 
@@ -37,23 +37,24 @@ report, a review or a failing test.
 |---|---|---|---|
 | probe rate, lowest tile | at least 3,000 per 1,000 cycles | 3,149 (tile bench), 3,143 (cluster bench) | `signoff run`, bench |
 | tile port to count update | at most 8 cycles | 7 | tile bench, run latency |
-| tile setup at SS, func / shift / capture | clean | +32.3 / +2,942 / +32.3 ps | `signoff run signoff/tca_tile.toml` |
-| tile hold, worst corner (all modes) | clean | +7.1 ps (FF) | same |
+| tile setup at SS, func / shift / capture | clean; margin at least +15.3 ps | +33.9 / +2,944 / +33.9 ps | `signoff run signoff/tca_tile.toml` after the tile ECO |
+| tile hold, worst corner (all modes) | clean; margin at least +9.6 ps | +13.6 ps (FF; +7.1 ps before the ECO) | same |
 | tile slew, DRC, LVS, IR | clean; IR 0.4% | 0 pins over; 0 / pass; 0.33% | same |
-| tile outline and utilization | at most 9,550 um2; 54% +/- 2 | 97.2 um square (9,447.8 um2); 54.5% final | `signoff run`, goals; `make tile-check-final` |
-| cluster setup at SS, func / shift | clean | 0.0 ps through a lockup latch (time borrowed) / **-76.6 ps**, req_ready into the request port register (first pass +33.5 / -29.3 ps) | `signoff run signoff/tca_cluster.toml` |
-| cluster hold, worst corner | clean | **-27.7 ps** at FF, 336 func endpoints (first pass -47.7 ps) | same |
-| cluster slew and ports | within 320 ps, every port buffered | **3 pins over** (group gate SE pins, worst 416 ps), 0 unbuffered ports (first pass 527 and 568) | same, electrical |
-| port-register skew | within 50 ps of the mean | 36.6 ps at SS (first pass 89 ps); **6 clock pins over the 60 ps clock slew limit** | same, clocks |
-| cluster DRC and LVS | no class beyond a stock block's | DRC pass on 241 of 1,204 windows (run apart), LVS pass, routing 0 violations | `signoff run`, drc, lvs, routing |
+| tile outline and utilization | at most 9,550 um2; 54% +/- 2 | 97.2 um square (9,447.8 um2); 54.9% final | `signoff run`, goals; `make tile-check-final` |
+| cluster setup at SS, func / shift | clean | 0.0 ps through a lockup latch (time borrowed) / passes (before the ECO -76.6 ps) | `signoff run signoff/tca_cluster.toml` after the cluster ECO |
+| cluster hold, worst corner | clean | **-1.5 ps** at FF, 1 endpoint, rd7_data[4] (before the ECO -27.7 ps, 336 endpoints) | same |
+| cluster slew and ports | within 320 ps, every port buffered | 0 pins over (before the ECO 3, the group gates' shared tie cell), 0 unbuffered ports | same, electrical |
+| port-register skew | within 50 ps of the mean | 28.9 ps at SS; **3 clock pins over the 60 ps clock slew limit** at TT, worst 115.6 ps | same, clocks |
+| cluster DRC and LVS | no class beyond a stock block's | DRC pass (in the sign-off run, 241 windows), LVS pass, routing 0 violations | `signoff run`, drc, lvs, routing |
 | cluster outline | at most 121,000 um2 | 428.8 x 279.4 um (119,810 um2), channels 8.19 um at most (limit 12) | `signoff run`, goals; `check_floorplan.tcl` |
-| read streams | over the south tiles on M7 | 1,040 of 1,040 bits over their own tile in the guides; global-route overflow 0 (first pass 1,162) | `make cluster-grt` |
-| keep-out 30 x 30 um | no cells, no signal wire below M7 | 0 cells, placement blockage in place; wires not yet judged on this round's routes | `check_floorplan.tcl` |
-| group skew / separation in shift | under 100 ps / at least 0.8 ns | tree stage: every leaf of the four groups within 562 to 614 ps at SS (placement estimates); routed, this round: **115 to 201 ps** at SS (first pass 124 to 204 ps) | `clock_tree.tcl`; `make group-clocks` |
+| read streams | over the south tiles on M7 | 1,040 of 1,040 bits over their own tile in the guides; global-route overflow 0 (first pass 1,162); every rd pin under its own south tile | `make cluster-grt`, `make cluster-check` |
+| keep-out 30 x 30 um | no cells, no signal wire below M7 | 0 cells, 0 nets on M6 or below inside | `make cluster-check` after the ECO |
+| group skew / separation in shift | under 100 ps / at least 0.8 ns | 45.6 / 63.4 / 76.6 / **115.5 ps** at SS on midway arrivals (early-to-late span 116 to 189 ps); 826 ps or more | `make group-clocks` after the ECO |
+| flat timing, both levels | clean | setup **-13.8 ps** at SS (scan_out[16], func and capture), hold **-1.8 ps** at FF | `make flat-timing` after both ECOs |
 | scan chains | 8 a tile, 4 at the top, within 5% | tile 742 to 743; top 1,935 to 1,936 (0.05%), 3 crossings between groups through DHLx1 latches | `make tile-check-final`, `check_floorplan.tcl` |
-| static IR, func | 0.4% tile, 2.0% top | 0.33% (tile); 1.50% / 1.77% (cluster, VDD / VSS, 149.3 mW) | `signoff run`, ir |
-| BIST on the final netlist | first failing address of each macro | 12 of 12 (first pass) | `make bist-sim` |
-| SLVT share | at most 28% | 8.19% (tile), 4.23% (cluster, global routes) | `make tile-check-final cluster-check` |
+| static IR, func | 0.4% tile, 2.0% top | 0.33% (tile); **2.66%** VDD at the floorplan's bump feed points (1.50% / 1.78% at the first pass's, 1.62 um lower) | `signoff run`, ir |
+| BIST on the final netlist | first failing address of each macro | 12 of 12 (first pass; not rerun since) | `make bist-sim` |
+| SLVT share | at most 28% | 8.05% (tile), 4.07% (cluster) | `make tile-check-final cluster-check` |
 | coverage, lines / branches | at least 90% | tile 100% / 99.35%, cluster 100% / 99.67% | `signoff run`, coverage |
 | mutants, all / control | 26 of 30, 14 of 20 | tile 28 / 19, cluster 30 / 20; tile 18, 23 and 103 proved equivalent | `signoff run`, mutants; `make formal` |
 
@@ -62,41 +63,35 @@ report, a review or a failing test.
 Closed at this commit:
 
 - specification, interface and integration notes, and the design review record
-  in [doc/](doc/); the reference model and its tests; planned sizes measured
-  on the synthesized netlists, and tile utilization defined on the final
-  database
+  in [doc/](doc/), checked against the RTL; the reference model and its tests
 - the RTL of both levels at full size, frozen at 5b31079
 - both benches, coverage above 90% at both levels, and the mutant check, all in
   CI; a proof that tile mutants 18, 23 and 103 change no output (`make formal`)
-- the tile signed off at 97.2 um, with the `rtl` check passing once synthesis
-  keeps the arrays' indices in the flip-flop names
-- the cluster's read streams over the south tiles on M7 with no global-route
-  overflow, ports buffered at placement, repeaters on long nets, every clock
-  leaf balanced to the latest at the tree stage, lockup latches that keep the
-  whole interval between groups
-- the project's scripts: floorplan and scan targets at both levels, the scan
-  shift simulation through all 36 chains, the four-state reset simulation,
-  BIST on the final netlist, flat timing (every register clocked in every
-  mode), group skew and separation, scan-enable settling, shift IR and the IR
-  maps, each seen failing on its case in `tests/cases/`
+- the tile signed off at 97.2 um with an ECO stage on its routed database, its
+  margins above the first pass's (+33.9 ps setup, +13.6 ps hold)
+- the cluster's ECO stage: tie cells, clock leaf drivers, hold, setup and slew
+  repair per mode and corner, one full reroute, threshold-voltage swaps; port
+  budgets read after the parasitics in every flow session
+- the cluster's read streams over the south tiles on M7, ports buffered,
+  every pin on its edge, keep-out clear, lockup latches that keep the whole
+  interval between groups
+- `make handoff`: abstracts, Liberty per corner, GDS, netlists, SPEF,
+  constraints and chain order of both levels, read back in a fresh session
+- the project's scripts, each seen failing on its case in `tests/cases/`, and
+  one floorplan picture drawn from the database
 
-Open (each stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure and cause):
 
-- the cluster's routed database of this round: hold, shift setup on req_ready,
-  3 slew pins, 6 clock slew pins (see `signoff/pending`); the scan, BIST and
-  reset simulations, scan-enable settling and shift IR ran on the first pass's
-  databases only
-- the ECO stage on the routed cluster (hold, slew and setup repair, the clock
-  balance again on extracted parasitics, incremental routing) was developed on
-  the first pass's routed database and is not yet part of the flow; its full
-  reroute took over an hour at 4 threads
-- group skew and separation, port-register skew and flat timing, measured on
-  the first pass (see `signoff/pending`)
-- `make signoff` has not yet run as one command from a clean checkout; the
-  levels and scripts ran one by one
-- tile hold margin: +7.1 ps at FF against the first pass's +9.6 ps; 6 ps more
-  repair margin brought the final utilization to 56.1%, over 54% +/- 2, and was
-  taken back
+- cluster hold -1.5 ps at FF on one port path, and 3 clock pins over the clock
+  slew limit; both need another route of the cluster
+- cluster static IR on VDD 2.66% with the floorplan's bump feed points
+- group 3 skew 115.5 ps at SS; a rebalance of the routed clock leaves was
+  tried and not kept (see the second closure round)
+- flat timing: setup -13.8 ps at SS on scan_out[16], hold -1.8 ps at FF
+- `make signoff` has not run as one command from a clean checkout; the scan,
+  BIST and reset simulations, shift IR and scan-enable settling have not been
+  rerun on the databases of this round
+- release 1.0 is not tagged: the block is not signed off
 
 ## Use
 
