@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 4
 
-.PHONY: all check check-function check-flow model-test bench mutants formal clean signoff signoff-tile signoff-cluster handoff
+.PHONY: all check check-function check-flow model-test bench mutants formal clean signoff signoff-steps signoff-tile signoff-cluster handoff
 
 all: tile-gds cluster-gds
 
@@ -57,14 +57,35 @@ check-flow:
 # Every level from a clean checkout to GDS, the sign-off command at both levels,
 # then the project's own scripts. The command's verdict is its last line; a
 # level that is OPEN or FAIL does not stop the scripts after it, and the target
-# fails at the end if any step failed.
+# fails at the end if any step failed. Once the tile is final, its sign-off and
+# its own scripts run beside the cluster's flow; once the cluster is final, its
+# sign-off runs beside the cluster's scripts. Each side is one make, so no two
+# makes build the same file.
+SIGNOFF_TILE_STEPS := signoff-tile formal scan-sim-tile reset-sim tile-check-final
+SIGNOFF_CLUSTER_SCRIPTS := scan-sim-cluster bist-sim flat-timing group-clocks se-settling cluster-check ir-shift \
+	cluster-floorplan-picture phys-cases ir-cases power-sources-case floorplan-picture-case
+SIGNOFF_LOGS := build/signoff_steps
+
 signoff:
 	$(MAKE) tile-gds
-	$(MAKE) cluster-gds
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-cluster || status=1; \
-	for target in formal scan-sim reset-sim bist-sim flat-timing group-clocks se-settling tile-check-final cluster-check ir-shift ir-maps cluster-floorplan-picture phys-cases ir-cases power-sources-case floorplan-picture-case; do \
+	$(MAKE) signoff-steps STEPS="$(SIGNOFF_TILE_STEPS)" > $(SIGNOFF_LOGS)/tile.log 2>&1 & tile_side=$$!; \
+	$(MAKE) cluster-gds; cluster_built=$$?; \
+	wait $$tile_side || status=1; \
+	cat $(SIGNOFF_LOGS)/tile.log; \
+	if [ $$cluster_built != 0 ]; then echo "signoff: cluster-gds failed"; exit 1; fi; \
+	$(MAKE) signoff-cluster > $(SIGNOFF_LOGS)/cluster.log 2>&1 & cluster_side=$$!; \
+	$(MAKE) signoff-steps STEPS="$(SIGNOFF_CLUSTER_SCRIPTS)" || status=1; \
+	wait $$cluster_side || { echo "signoff: signoff-cluster failed"; status=1; }; \
+	cat $(SIGNOFF_LOGS)/cluster.log; \
+	$(MAKE) ir-maps || { echo "signoff: ir-maps failed"; status=1; }; \
+	exit $$status
+
+# Runs each step, reports each failure, and fails at the end if any failed.
+signoff-steps:
+	status=0; \
+	for target in $(STEPS); do \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

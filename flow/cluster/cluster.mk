@@ -2,7 +2,7 @@ CLUSTER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 CLUSTER_BUILD := $(CLUSTER_ROOT)/build/tca_cluster
 CLUSTER_ORFS_RESULTS := $(CLUSTER_BUILD)/orfs/results/asap7/tca_cluster/base
 CLUSTER_STAMPS := $(CLUSTER_BUILD)/stamps
-CLUSTER_THREADS := 8
+CLUSTER_THREADS := 12
 
 # TILE VIEWS
 # The cluster is built on the routed tile: its abstract, its netlist's Liberty

@@ -78,9 +78,11 @@ switch $step {
   }
   func {
     # DESIGN RULES AND TIMING
-    # Buffer removal is left out, since it would take back hold buffers.
+    # Buffer removal is left out, since it would take back hold buffers. The
+    # hold margin is 15 ps: with 10, the full reroute that follows took one
+    # read-stream port path (rd7_data[4]) from its 10 ps margin to -3.4 ps at FF.
     repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -hold -hold_margin 10 -skip_pin_swap
+    repair_timing -hold -hold_margin 15 -skip_pin_swap
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
   }
   shift_slow {

@@ -167,7 +167,10 @@ pdngen
 # BUMPS
 # The chip's 50 um bump array is centred on the die, and the cluster takes every site whose centre lies on it. Sites
 # alternate between VDD and VSS in both directions. A bump feeds its rail on each M9 strap of that rail under its
-# 25 x 25 um pad, at the site's height or at the strap's end where the strap stops short of it.
+# 25 x 25 um pad, along the whole 25 um that the pad covers: one point every 2.5 um, clamped to the strap's ends.
+# A single point a strap puts the bump's whole current into one node of the thin M9 (0.4 ohm a square), and the
+# drop then follows where that point falls against the M8 crossings (the first pass read 1.50% and 2.66% with the
+# same straps and points 1.62 um apart).
 set m9 [[ord::get_db_tech] findLayer M9]
 set pad_half 12.5
 set sources [open $::env(CLUSTER_BUILD)/power_sources.txt w]
@@ -187,10 +190,16 @@ for {set i -$columns} {$i <= $columns} {incr i} {
         if {abs($strap_x - $bump_x) > $pad_half} continue
         set low [expr {[ord::dbu_to_microns [$box yMin]] + 0.1}]
         set high [expr {[ord::dbu_to_microns [$box yMax]] - 0.1}]
-        set point_y [expr {min(max($bump_y, $low), $high)}]
-        if {abs($point_y - $bump_y) > $pad_half} continue
-        puts $sources [format "%s M9 %.3f %.3f" $net_name $strap_x $point_y]
-        incr points
+        set written {}
+        for {set k -5} {$k <= 5} {incr k} {
+          set point_y [expr {min(max($bump_y + 2.5 * $k, $low), $high)}]
+          if {abs($point_y - $bump_y) > $pad_half} continue
+          set line [format "%s M9 %.3f %.3f" $net_name $strap_x $point_y]
+          if {$line in $written} continue
+          lappend written $line
+          puts $sources $line
+          incr points
+        }
       }
     }
     if {!$points} { error "bumps: no $net_name strap under the pad at $bump_x $bump_y" }

@@ -2,7 +2,7 @@ TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TILE_BUILD := $(TILE_ROOT)/build/tca_tile
 TILE_ORFS_RESULTS := $(TILE_BUILD)/orfs/results/asap7/tca_tile/base
 TILE_STAMPS := $(TILE_BUILD)/stamps
-TILE_THREADS := 8
+TILE_THREADS := 12
 
 TILE_VERILOG_FILES := $(addprefix $(TILE_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_ROOT)/designs/tca_tile.json))
 
