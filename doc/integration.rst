@@ -226,7 +226,8 @@ die. The cluster takes the 45 sites whose centres lie on its die, at
 x = 214.4 + 50i um (i = -4 to 4) and y = 139.7 + 50j um (j = -2 to 2). Sites
 with i + j even are VDD (23 bumps) and the others VSS (22 bumps), so every
 bump's four neighbours are of the other rail. Each pad is taken as 25 x 25 um,
-and a bump feeds its rail on every M9 strap of that rail under its pad. The
+and a bump feeds its rail on every M9 strap of that rail under its pad, at a
+point every 2.5 um along the pad (1,232 feed points in all). The
 chip's bump plan must put a site at the die centre and the same rail on each
 site.
 

@@ -969,9 +969,16 @@ the planned 428.8 x 279.4 um die have 9 columns (i = -4 to 4) and 5 rows
 both directions, so every bump's four neighbours are of the other rail. Sites
 with i + j even are VDD (23 bumps) and the others VSS (22 bumps). Each pad is
 taken as 25 x 25 um. A bump feeds its rail on each M9 strap of that rail under
-its pad, at the site's height, or at the strap's end where the strap stops
-short of it. These points are the only feed points of the IR analysis.
-Counting a separate array for each rail would have doubled the bumps.
+its pad, along the whole 25 um that the pad covers, with one feed point every
+2.5 um (11 a strap, clamped to the strap's ends). These points are the only
+feed points of the IR analysis. Counting a separate array for each rail would
+have doubled the bumps.
+
+A single point a strap, at the site's height, is not a fair model of a pad.
+It puts the bump's whole current into one node of the thin M9 (0.4 ohm a
+square), and the drop then depends on where that node falls against the M8
+crossings. On one routed cluster, points 1.62 um apart read 1.50% and 2.66%
+on VDD; the points along the pad read 1.24% on the same database.
 
 The statement of work allows a static drop of 3% at 1.25 times each mode's
 power. A static drop scales with the current, so the allowance at the measured

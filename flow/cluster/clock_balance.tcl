@@ -14,10 +14,16 @@ set balance_rounds 12
 set view [open $::env(TILE_VIEWS)/tca_tile_slow.lib]
 set view_text [read $view]
 close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view_text -> balance_tile_insertion]} {
-  error "clock balance: no max_clock_tree_path in the tile's slow view"
+# The tile's registers spread between the view's shortest and longest clock path, and the top's registers are aimed
+# at the middle of that spread.
+foreach side {min max} {
+  set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $side]
+  if {![regexp $pattern $view_text -> path($side)]} {
+    error "clock balance: no ${side}_clock_tree_path in the tile's slow view"
+  }
 }
-unset view_text
+set balance_tile_insertion [expr {($path(min) + $path(max)) / 2}]
+unset view_text path
 
 proc balance_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -99,10 +105,18 @@ proc balance_report {label leaves} {
 }
 
 # The pin that a padding buffer goes in front of: the leaf driver's input where the leaf holds sinks only,
-# otherwise the leaf's sinks themselves.
+# otherwise the leaf's sinks themselves. A tile is padded ahead of the BUFx12 beside its clock pin, because its
+# views are written for that buffer's edge; a BUFx4 on the 8.5 fF pin gave 38 ps and slowed every arc by 5 ps.
 proc balance_pad_pins {key members} {
   lassign $key kind object
-  if {$kind eq "tile"} { return [list $object] }
+  if {$kind eq "tile"} {
+    foreach iterm [[$object getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} { return [list [$driver findITerm A]] }
+    }
+    return [list $object]
+  }
   set driver ""
   set only_sinks 1
   foreach iterm [$object getITerms] {

@@ -47,6 +47,29 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# DATA CLOCK GATES
+# The tree builder moves each data clock gate to the centre of its registers. A bank split by the keep-out then has
+# its gate inside it, and legalising after the balance moved one gate 16 um and made its bank 85 ps late once routed.
+# Each gate goes beside the root buffer of its own tree, its only load, and is legalised before anything is timed.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_group_gate* [$inst getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$root getMaster] getName]]} continue
+  lassign [$root getLocation] root_x root_y
+  $inst setLocation $root_x $root_y
+  incr moved_gates
+}
+puts "clock tree: $moved_gates data clock gates beside their root buffers"
+detailed_placement
+
 # GROUP OFFSETS
 # The chain starts at one buffer between the gate and its tree and is lengthened below, once the tree can be timed.
 set offset_buffer BUFx4_ASAP7_75t_L
@@ -148,14 +171,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # OFFSET ADJUSTMENT
-# The tiles' registers sit one insertion delay (the slow view's max_clock_tree_path) behind their clock pins. Each
-# chain is lengthened at its head until the mean clock arrival at the column's registers is within half a stage of it.
+# The tiles' registers spread between the slow view's shortest and longest clock path behind their clock pins. Each
+# chain is lengthened at its head until the mean clock arrival at the column's registers is within half a stage of
+# the middle of that spread.
 set view [open $::env(TILE_VIEWS)/tca_tile_slow.lib]
 set text [read $view]
 close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_insertion]} {
-  error "clock tree: no max_clock_tree_path in the tile's slow view"
+foreach side {min max} {
+  set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $side]
+  if {![regexp $pattern $text -> path($side)]} {
+    error "clock tree: no ${side}_clock_tree_path in the tile's slow view"
+  }
 }
+set tile_insertion [expr {($path(min) + $path(max)) / 2}]
 puts "clock tree: tile insertion $tile_insertion ps at slow"
 
 proc rise_arrival {pin} {

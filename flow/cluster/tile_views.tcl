@@ -33,6 +33,19 @@ if {[info exists ::env(TILE_SPEF)]} {
 # TIMING VIEW
 write_timing_model -library_name tca_tile_$corner -cell_name tca_tile $views/tca_tile_$corner.lib
 
+# SLEW LIMIT
+# write_timing_model gives the pins no max_transition, and a library-wide default left the inputs unchecked in
+# OpenSTA, so the top left a 490 ps edge on a tile's scan input unseen. Every pin gets the kit's 320 ps.
+set handle [open $views/tca_tile_$corner.lib]
+set text [read $handle]
+close $handle
+set limited [regsub -all -line {^(\s*)(direction : (input|output);)$} $text "\\1\\2\n\\1max_transition : 320;" text]
+if {!$limited} { error "tile views: no pin direction in tca_tile_$corner.lib" }
+set handle [open $views/tca_tile_$corner.lib w]
+puts -nonewline $handle $text
+close $handle
+puts "tile views: max_transition on $limited pins and buses"
+
 # ABSTRACT
 # Until the tile is routed its database holds only rails and straps, so the
 # abstract would leave M2 to M4 open to the top's router. Cover the outline on

@@ -29,6 +29,19 @@ set_propagated_clock [all_clocks]
 # TIMING VIEW
 write_timing_model -library_name tca_cluster_$corner -cell_name tca_cluster $views/tca_cluster_$corner.lib
 
+# SLEW LIMIT
+# The model's pins carry no max_transition, and the chip's timing would leave a slow edge into the cluster
+# unchecked. Every pin gets the kit's 320 ps.
+set handle [open $views/tca_cluster_$corner.lib]
+set text [read $handle]
+close $handle
+if {![regsub -all -line {^(\s*)(direction : (input|output);)$} $text "\\1\\2\n\\1max_transition : 320;" text]} {
+  error "cluster views: no pin direction in tca_cluster_$corner.lib"
+}
+set handle [open $views/tca_cluster_$corner.lib w]
+puts -nonewline $handle $text
+close $handle
+
 # ABSTRACT
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/tca_cluster.lef
