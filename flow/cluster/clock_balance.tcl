@@ -9,6 +9,7 @@
 
 set balance_buffers_by_load {4 BUFx4_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L 1000000 BUFx12_ASAP7_75t_L} ;# most pins driven, cell
 set balance_tolerance 10.0 ;# ps, half a padding stage at the slow corner
+set balance_spread 15.0 ;# um, half-perimeter of a padded leaf beyond which it gets the strongest buffer
 set balance_rounds 12
 
 set view [open $::env(TILE_VIEWS)/tca_tile_slow.lib]
@@ -138,7 +139,7 @@ proc balance_pad_pins {key members} {
 }
 
 proc balance_clock_tree {label refresh} {
-  global balance_buffers_by_load balance_tolerance balance_rounds balance_buffers
+  global balance_buffers_by_load balance_tolerance balance_spread balance_rounds balance_buffers
   set block [ord::get_db_block]
   set sinks [balance_sinks $block]
   set balance_buffers 0
@@ -171,11 +172,27 @@ proc balance_clock_tree {label refresh} {
     foreach {key members} $early {
       set pins [balance_pad_pins $key $members]
       set net [[lindex $pins 0] getNet]
-      lassign [[lindex $pins 0] getAvgXY] found x y
       set name "clock_balance_${label}_${balance_buffers}"
       foreach {most cell} $balance_buffers_by_load {
         if {[llength $pins] <= $most} break
       }
+
+      # A buffer for several sinks goes to their centre. Where they spread over more than a few microns, or one is a
+      # macro's clock pin, it is the strongest: a BUFx4 at one end of a spread leaf gave its far pins 116 ps.
+      set xs {}
+      set ys {}
+      set macro 0
+      foreach iterm $pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lappend xs $pin_x
+        lappend ys $pin_y
+        if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+      }
+      set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+      set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+      set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      if {$macro || $span > $balance_spread} { set cell BUFx12_ASAP7_75t_L }
       insert_buffer -buffer_cell $cell -load_pins [lmap iterm $pins {balance_pin $iterm}] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
       incr balance_buffers
