@@ -166,8 +166,8 @@ of ``tests/test_model.py`` (``make model-test``).
        and keeps every group gate closed for 4 cycles around each change of
        the internal scan enable.
      - assertion ``settled_scan_enable`` in the sequencer; cluster scan_modes;
-       ``make se-settling``, +1,352 ps setup at SS and +36.3 ps hold at FF on
-       the first pass (348d738), not yet run on the cluster of record, seen
+       ``make se-settling`` in ``make signoff`` at c846882, +1,265.8 ps setup
+       at SS and +112.4 ps hold at FF on the routed cluster, seen
        failing with one tile's ``scan_en`` tied low and with a one-cycle window
        (``make phys-cases``)
    * - S5
@@ -175,8 +175,9 @@ of ``tests/test_model.py`` (``make model-test``).
      - medium
      - One 50 um array with alternate sites on VDD and VSS, and only those
        sites as feed points.
-     - sign-off IR of the cluster: 1.50% VDD and 1.77% VSS (``signoff run``
-       at ec8c870); ``make ir-shift`` on the first pass; ``make ir-cases``,
+     - sign-off IR of the cluster: 1.14% VDD, 1.24% VSS (``make signoff`` at c846882, feed
+       points along each pad, see L5); ``make ir-shift`` in the same run;
+       ``make ir-cases``,
        which fails on ``tests/cases/ir_sources_off_strap.txt`` and
        ``tests/cases/ir_sources_no_vss.txt``
 
@@ -212,8 +213,9 @@ found by the runs named, not by a review, and none of them has had one yet.
      - Every clock leaf padded to within 10 ps of the latest at the tree
        stage, a tile counted one insertion delay behind its pin.
      - ``make group-clocks`` after the ECO stage (83412b8), on midway
-       arrivals: 45.6, 63.4, 76.6 and 115.5 ps at SS, group 3 open;
-       port-register skew 28.9 ps (``signoff run``, clocks)
+       arrivals: 45.6, 63.4, 76.6 and 115.5 ps at SS, group 3 over the
+       limit until L6; port-register skew 37.2 ps at c846882 (``signoff
+       run``, clocks)
    * - L3
      - The global router closed M7 over every tile while M7 was its top
        layer, so the read streams ran in the channels and left 1,162 units of
@@ -232,6 +234,36 @@ found by the runs named, not by a review, and none of them has had one yet.
        final database, rounded down to whole row pairs.
      - ``make tile-check-final``: 54.5% on the final tile (f93b954); the die
        area goal
+   * - L5
+     - Each bump fed its straps through one point at the site's height, so the
+       drop followed where that point fell against the M8 crossings: 1.50%
+       and 2.66% on VDD on one routed cluster with points 1.62 um apart.
+     - medium
+     - A feed point every 2.5 um along each strap under the 25 um pad (1,232
+       points), written by the floorplan and checked against the
+       configuration there.
+     - ``signoff run --only ir`` on the second round's cluster: 1.14% VDD,
+       1.24% VSS;
+       ``signoff run`` in ``make signoff`` at c846882: 1.14% VDD, 1.24% VSS; ``make power-sources-case``
+   * - L6
+     - A clock gate whose registers straddle the keep-out was put inside it
+       by the tree builder and moved 16 um after the balance, and its bank
+       came out 85 ps late once routed round the keep-out: group 3 skew
+       115.5 ps at SS (83412b8).
+     - high
+     - Each data clock gate beside its tree's root buffer before the
+       balance; tiles counted at the middle of their clock path spread and
+       padded ahead of their pin buffer; padding buffers at the centre of
+       their sinks and sized by spread.
+     - ``make group-clocks`` in ``make signoff`` at c846882: 50.0, 54.9, 46.5 and
+       76.1 ps at SS; ``signoff run`` clocks: worst clock pin 44.6 ps at TT
+   * - L7
+     - The tile's timing views carried no max_transition, so a 490.6 ps edge
+       into u_tile_3/scan_in[1] went unseen by the flow and sign-off.
+     - medium
+     - 320 ps on every pin of the tile and cluster views.
+     - ``signoff run`` electrical in ``make signoff`` at c846882: 0 pins over
+       320 ps, tile pins included
 
 The model tests in this table pass under pytest. They were also seen to fail
 on a copy of the model with the plan's admission rule, where the 40-ID case

@@ -9,11 +9,11 @@ ports, fields, registers and ordering rules are those of the Drava-TCA
 interface, and its design is in the Drava-TCA specification. These notes give
 what the chip around it must do, and what is still open.
 
-The block is not signed off. The tile is (``signoff run signoff/tca_tile.toml``
-ends in SIGNOFF PASS after the tile's ECO stage, flow at 83412b8). The cluster
-of record was routed with the flow at ec8c870 and taken through its ECO stage
-at 83412b8 on that tile's views, and its misses are listed under Open items. Every cluster figure rests on the tile's views and on the SRAM's
-typical-only model, so it is an estimate.
+The block is not signed off. Both levels were built and judged by one
+``make signoff`` from a clean checkout at c846882. The tile ends in SIGNOFF
+PASS. The cluster misses timing on two port paths, by 0.6 and 2.0 ps, which
+are listed under Open items with the rest. Every cluster figure rests on the
+tile's views and on the SRAM's typical-only model, so it is an estimate.
 
 Placement and pins
 ------------------
@@ -86,9 +86,9 @@ apart. They never leave the block.
 * Each group gate drives its two tiles' clock pins, each through a BUFx12
   beside the pin, and its column's tree. Every clock leaf is padded to the
   latest one at the tree stage, where the leaves of the four groups lay within
-  562 to 614 ps at SS (closure round, placement estimates, ``clock_tree.tcl``).
-  Routed, group 3's top registers arrive up to 90 ps after its tiles' (see
-  Open items).
+  540 to 566 ps at SS (placement estimates). Routed, group skew is 50.0 to
+  76.1 ps at SS and groups are at least 866 ps apart (``make group-clocks``
+  at c846882).
 * The tile's views are written with a 20 ps edge at its clock pin. The tile's
   registers see that edge about one insertion delay later, 210 ps at SS on the
   first full pass (flow at 348d738).
@@ -244,17 +244,16 @@ chip's own package and bump drop comes on top of this.
    * - tile, ``func``, ``signoff run`` (f93b954)
      - 13.18 mW at TT
      - 0.33%
-   * - cluster, ``func``, ``signoff run`` (ec8c870)
-     - 149.3 mW
-     - 1.50% VDD, 1.77% VSS
-   * - cluster, ``shift`` at 1.25 times power, ``make ir-shift`` (348d738)
-     - random scan fill
-     - 1.18% VDD, 1.42% VSS, 1.57% and 1.83% with the tile's drop
+   * - cluster, ``func``, ``signoff run`` in ``make signoff`` (c846882)
+     - 149.4 mW
+     - 1.14% VDD, 1.24% VSS
+   * - cluster, ``shift`` at 1.25 times power, ``make ir-shift``, same run
+     - random scan fill, 106.2 mW
+     - 0.92% VDD, 0.86% VSS, 1.31% and 1.17% with the tile's drop
 
 The IR maps of both modes are ``runs/ir_tca_tile_func.png``,
 ``runs/ir_tca_tile_shift.png``, ``runs/ir_tca_cluster_func.png`` and
-``runs/ir_tca_cluster_shift.png``, drawn on the first pass's databases (flow at
-348d738).
+``runs/ir_tca_cluster_shift.png``, drawn in ``make signoff`` at c846882.
 
 The IR analysis counts each SRAM as 3 mW in ``func`` and 0.5 mW in ``shift``.
 These are assumed figures for the ``fakeram_256x64`` macro, which has no power
@@ -343,6 +342,13 @@ level, so ``make tile-gds cluster-gds`` must have run first.
 * The Liberty models are written with ``clk`` as the only constraint and no
   case analysis, so they stand for ``func``. The chip times ``shift`` and
   ``capture`` on the netlists and SPEF with the mode constraints.
+* write_timing_model gives each clocked output the late clock-to-output
+  arrival only, so the FF model is optimistic for hold at the chip's
+  registers. On the tile's models this was 7 to 10.5 ps on registered outputs
+  against flat timing. The chip should keep 15 ps of hold margin on paths from
+  the cluster's outputs, or time them on the netlists.
+* Every pin of the models carries a max_transition of 320 ps, the kit's
+  limit, which write_timing_model leaves out.
 * The constraint files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
   which sets each port budget against the mean clock arrival at the port
   registers. A chip session without that file must give the same reference.
@@ -353,9 +359,7 @@ Open items
 ----------
 
 Each item below stands in ``signoff/pending`` or the README with its figure.
-The cluster figures come from ``signoff run signoff/tca_cluster.toml`` on the
-cluster after its ECO stage (flow at 83412b8, on the routed cluster of
-ec8c870), and the tile's from the tile after its own ECO stage.
+The figures come from ``make signoff`` at c846882.
 
 .. list-table::
    :header-rows: 1
@@ -364,32 +368,21 @@ ec8c870), and the tile's from the tile after its own ECO stage.
      - figure
      - run
    * - cluster hold
-     - -1.5 ps at FF, one endpoint, ``rd7_data[4]`` into its column read
-       register (before the ECO -27.7 ps, 336 endpoints)
+     - -0.6 ps at FF, one endpoint, ``rd5_data[121]`` into its column read
+       register (before the ECO -23.1 ps, 453 endpoints)
      - ``signoff run``, slack
-   * - clock slew
-     - 3 clock pins over the 60 ps limit at TT, worst 115.6 ps; port-register
-       skew passes at 28.9 ps (limit 50 ps)
-     - ``signoff run``, clocks
-   * - static IR
-     - 2.66% on VDD at the floorplan's bump feed points (limit 2.0%); 1.50%
-       and 1.78% at the first pass's, 1.62 um lower
-     - ``signoff run``, ir
-   * - group skew in ``shift``
-     - 45.6, 63.4, 76.6 and 115.5 ps at SS on midway arrivals against
-       100 ps; separation passes at 826 ps or more
-     - ``make group-clocks``
+   * - cluster shift setup
+     - -2.0 ps at SS, one endpoint, ``res_ready`` into the result arbiter's
+       port register
+     - ``signoff run``, slack
    * - flat timing
-     - setup -13.8 ps at SS on ``scan_out[16]`` (``func``, ``capture``),
-       hold -1.8 ps at FF
+     - setup -8.8 ps at SS on ``scan_out[26]`` (``func``, ``capture``), hold
+       -0.4 ps at FF on the hold path above
      - ``make flat-timing``
-   * - project scripts on the cluster of record
-     - scan shift, BIST and reset simulations, scan-enable settling and
-       ``shift`` IR have not been rerun on the databases after the ECO
-     - README
-   * - full sign-off
-     - ``make signoff`` has not yet run as one command from a clean checkout
-     - README
+   * - FF timing models
+     - late clock-to-output only, 7 to 10.5 ps optimistic for hold on the
+       tile's registered outputs
+     - flat timing against the views, third closure round
    * - SRAM power and timing
      - assumed 3 mW and 0.5 mW, typical-only timing view
      - assumption

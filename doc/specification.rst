@@ -435,21 +435,32 @@ Each group's tree starts at its group gate, which the flow sizes up to ICGx5
 because it drives both tiles' clock pins and the head of the column's tree
 across the spine. The two tiles hang on the gate's own net, each through a BUFx12
 beside its clock pin, which gives the pin the 20 ps edge that the tile's views
-are written with. A tile's registers see its clock pin's edge one insertion
-delay later (the slow view's ``max_clock_tree_path``), so the rest of the group
+are written with. A tile's registers spread between the slow view's shortest
+and longest clock path behind its pin (188 to 222 ps), so the rest of the group
 follows through a chain of buffers that the flow lengthens until the column's
-mean register arrival is within half a stage of the tiles'. The SRAM's clock
-pin is kept off the tree builder and joins the leaf of its column's tree
-nearest to it, because the builder puts macros on a tree of their own.
+mean register arrival is within half a stage of the middle of that spread. The
+SRAM's clock pin is kept off the tree builder and joins the leaf of its
+column's tree nearest to it, because the builder puts macros on a tree of
+their own.
+
+The builder moves each data clock gate to the centre of its registers. For a
+bank that straddles the keep-out that centre lies inside it, and the gate then
+moves again when it is legalised. The flow therefore puts every data clock
+gate beside the root buffer of its own tree, its only load, and legalises it
+before anything is timed.
 
 The builder balances gated branches against free ones only coarsely, so every
-clock leaf of ``clk`` is then padded ahead of its driver until its mean arrival
-is within 10 ps of the latest leaf at SS, a tile counting one insertion delay
-behind its pin (``flow/cluster/clock_balance.tcl``). A leaf is padded by one
-buffer in front of its driver, sized by the number of pins it drives, so the
-leaf keeps its slew. All four groups, the clock control and every port register
-then sit close to one arrival, which holds group skew, separation and
-port-register skew together. The trees route on M4 to M7.
+clock leaf of ``clk`` is then padded until its mean arrival is within 10 ps of
+the latest leaf at SS, a tile counting at the middle of its spread
+(``flow/cluster/clock_balance.tcl``). A leaf is padded by one buffer in front
+of its driver, so the leaf keeps its slew, and a tile ahead of the BUFx12
+beside its pin, so the pin keeps its edge. Where the padded sinks share a leaf
+with others, the buffer drives them alone. It then goes to their centre, and
+it is a BUFx12 where they spread beyond 15 um or one is a macro's clock pin;
+otherwise it is sized by the number of pins it drives. All four groups, the
+clock control and every port register then sit close to one arrival, which
+holds group skew, separation and port-register skew together. The trees route
+on M4 to M7.
 
 The plan offset each group by a buffer chain alone. The first full pass (flow
 at 348d738) built it that way and routed groups whose registers spread over
@@ -469,17 +480,18 @@ leaf padding replaced it. The measured figures so far:
      - 247 ps and 19 ps
      - first pass, tile sign-off (3358a10)
    * - leaf arrivals at the tree stage, four groups
-     - 562 to 614 ps at SS, 2,379 padding buffers
-     - ``clock_tree.tcl`` (ec8c870), placement estimates
+     - 540 to 566 ps at SS, 1,961 padding buffers
+     - ``clock_tree.tcl`` in ``make signoff`` at c846882, placement estimates
    * - group skew in ``shift``, routed, midway arrivals
-     - 45.6, 63.4, 76.6 and 115.5 ps at SS, against 100 ps
-     - ``make group-clocks`` after the ECO stage (83412b8 on ec8c870)
+     - 50.0, 54.9, 46.5 and 76.1 ps at SS, against 100 ps
+     - ``make group-clocks`` in ``make signoff`` at c846882
    * - group separation in ``shift``, routed
-     - 826 to 886 ps, against 800 ps
+     - 866 to 885 ps at SS, against 800 ps
      - same
-   * - port-register skew, routed
-     - 28.9 ps at SS, against 50 ps
-     - ``signoff run``, clocks, same database
+   * - port-register skew and clock slew, routed
+     - 37.2 ps at SS, against 50 ps; worst clock pin 44.6 ps at TT, against
+       60 ps
+     - ``signoff run``, clocks, same run
 
 Group skew is taken on each register's arrival midway between its early and
 late arrival, as sign-off takes clock latency. The span from the earliest
@@ -487,11 +499,9 @@ early to the latest late arrival adds the 5% derate of the whole insertion
 delay, which the timing checks take back as common path pessimism; it is
 printed beside the skew (116 to 189 ps at SS).
 
-On the routed database group 3's top registers arrive up to 90 ps after its
-tiles' registers: leaves padded at the tree stage on placement estimates came
-out up to 70 ps later once routed. A rebalance on extracted parasitics in the
-ECO stage was tried and not kept (runs, second closure round), and group 3's
-skew stays open.
+Before the data clock gates were placed by their trees, group 3 read 115.5 ps
+routed: column 3's result bank had its gate inside the keep-out, and its
+branch routed round it (runs, third closure round).
 
 In ``shift`` a functional path from group g to group g+1, or from 3 to 0, keeps
 about 1 ns but carries 0.12 ns of uncertainty, because the scan flop's setup
@@ -978,7 +988,8 @@ A single point a strap, at the site's height, is not a fair model of a pad.
 It puts the bump's whole current into one node of the thin M9 (0.4 ohm a
 square), and the drop then depends on where that node falls against the M8
 crossings. On one routed cluster, points 1.62 um apart read 1.50% and 2.66%
-on VDD; the points along the pad read 1.24% on the same database.
+on VDD; the points along the pad read 1.14% on VDD and 1.24% on VSS on the
+same database.
 
 The statement of work allows a static drop of 3% at 1.25 times each mode's
 power. A static drop scales with the current, so the allowance at the measured
@@ -1003,14 +1014,14 @@ shifts random data through every chain. The measured drops fit the split.
      - 0.33%
      - 0.4%
      - ``signoff run``, ir (f93b954)
-   * - cluster, ``func``, 149.3 mW
-     - 1.50% VDD, 1.77% VSS
+   * - cluster, ``func``, 149.4 mW
+     - 1.14% VDD, 1.24% VSS
      - 2.0%
-     - ``signoff run``, ir (ec8c870)
+     - ``signoff run``, ir, in ``make signoff`` (c846882)
    * - cluster, ``shift`` at 1.25 times power
-     - 1.18% VDD, 1.42% VSS; 1.57% and 1.83% with the tile's drop
+     - 0.92% VDD, 0.86% VSS; 1.31% and 1.17% with the tile's drop
      - 2.5%; 3%
-     - ``make ir-shift`` (348d738)
+     - ``make ir-shift``, same run
 
 The ``shift`` figures and the IR maps in ``runs/`` come from the first pass's
 databases, and ``shift`` IR has not yet run on the cluster of record.

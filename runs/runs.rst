@@ -150,6 +150,56 @@ are estimates.
      - not judged
      - 349 padding buffers taken off, 9 added
      - closure_2.rst
+   * - 8fb3009 feed points along each pad, on the cluster of the second round (after its ECO)
+     - cluster
+     - ``signoff run --only ir``
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - static IR 1.14% VDD, 1.24% VSS (2.66% VDD with one point a strap)
+     - closure_3.rst
+   * - 8c4d708 tree stage on the placed cluster of the second round
+     - cluster
+     - tree stage, placement estimates
+     - -75.0 / not judged
+     - -586.2
+     - +10.0
+     - not run
+     - not run
+     - 1,900 padding buffers (2,379 before); group skew 25.1 / 24.7 / 52.5 / 28.9 ps
+     - closure_3.rst
+   * - c846882 tree stage on the same placement
+     - cluster
+     - tree stage, placement estimates
+     - -75.1 / not judged
+     - -586.2
+     - +10.0
+     - not run
+     - not run
+     - group skew 24.0 / 24.8 / 26.0 / 24.1 ps, worst clock pin slew 63.6 ps at SS
+     - closure_3.rst
+   * - c846882 ``make signoff`` from a clean checkout
+     - tile
+     - GDS, full sign-off with DRC
+     - +16.5 / +2,926.5
+     - 0
+     - +13.6
+     - 0
+     - 0 (router), DRC pass
+     - SIGNOFF PASS, 54.9% final
+     - closure_3.rst
+   * - c846882 ``make signoff`` from a clean checkout
+     - cluster
+     - GDS, full sign-off with DRC, every script
+     - 0.0 / -2.0
+     - 0
+     - -0.6
+     - 0
+     - 0 (router), DRC pass
+     - 4,118 ECO cells in func, 376 in shift; IR 1.14% VDD, 1.24% VSS; group skew 50.0 / 54.9 / 46.5 / 76.1 ps
+     - closure_3.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and

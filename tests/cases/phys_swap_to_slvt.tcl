@@ -7,7 +7,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   set slvt [$db findMaster ${stem}SL]
   if {$slvt eq "NULL" || [$inst getMaster] eq $slvt} continue
   if {[$inst swapMaster $slvt]} { incr swapped }
-  if {$swapped >= 10000} break
 }
 puts "swapped $swapped cells to SLVT"
 write_db $::env(CHECK_BAD_ODB)
