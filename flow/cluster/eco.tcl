@@ -38,21 +38,6 @@ read_sdc constraints/tca_cluster_$mode.sdc
 set_propagated_clock [all_clocks]
 eco_report "$step before"
 
-# PORT MARGINS
-# The full reroute that follows moves the wires of port nets even where the ECO leaves them alone. In the last run
-# rd5_data[121] went from 21.7 to 12.7 fF (22 ps of hold lost at FF), and the res_ready fanout, repaired to 0 ps of
-# shift setup here, read -32 ps once routed. The stream ports are therefore repaired against budgets 30 ps tighter for
-# setup, and the inputs 20 ps tighter for hold, than the constraints give. The values replace the constraints' own in
-# this session only. The scan ports keep their budgets: in func their paths cross the die from the far column on
-# buffers at the largest sizes already, so a tighter budget only moves hold buffers onto them.
-set port_reference [at_mean_arrival clk]
-foreach {ports budget} {{rd*_valid rd*_data*} 400 {req_ready cmd_valid cmd_data* res_ready} 450} {
-  set_input_delay {*}$port_reference -max [expr {$budget + 30}] [get_ports $ports]
-  set_input_delay {*}$port_reference -min -20 [get_ports $ports]
-}
-set_output_delay {*}$port_reference -max 530 [get_ports {rd*_ready req_valid req_data* cmd_ready res_valid res_data* scan_phase}]
-eco_report "$step before, port margins"
-
 eco_snapshot
 global_route -start_incremental
 
@@ -101,17 +86,7 @@ switch $step {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
   }
   shift_slow {
-    # A net that repair touches loses its extraction for an estimate, and on the res_ready fanout the estimate was
-    # 50 ps more hopeful than the wires routed after it. The extraction is therefore read over the repaired nets
-    # again and repair runs once more, up to three rounds. A resized driver keeps its wire, so its net's extraction
-    # stays close, and a net split by a new buffer keeps the whole old wire on its first part, which errs slow.
-    for {set round 0} {$round < 3} {incr round} {
-      repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-      routed_parasitics
-      set worst [sta::worst_slack -max]
-      puts [format "eco: shift setup round %d, %.1f ps on the routed extraction" $round $worst]
-      if {$worst >= 0} break
-    }
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
     repair_timing -hold -hold_margin 10 -skip_pin_swap
   }
   shift_fast {
