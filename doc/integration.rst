@@ -9,8 +9,10 @@ ports, fields, registers and ordering rules are those of the Drava-TCA
 interface, and its design is in the Drava-TCA specification. These notes give
 what the chip around it must do, and what is still open.
 
-The block is not signed off. Both levels were built and judged by one
-``make signoff`` from a clean checkout at c846882. The tile ends in SIGNOFF
+The block is not signed off. Release 1.0 (tag ``v1.0``) hands it over with the
+misses listed. Both levels were built and judged by one ``make signoff`` from
+a clean checkout at c846882, whose build inputs the release keeps unchanged,
+and the hand-off views come from that run. The tile ends in SIGNOFF
 PASS. The cluster misses timing on two port paths, by 0.6 and 2.0 ps, which
 are listed under Open items with the rest. Every cluster figure rests on the
 tile's views and on the SRAM's typical-only model, so it is an estimate.

@@ -200,6 +200,26 @@ are estimates.
      - 0 (router), DRC pass
      - 4,118 ECO cells in func, 376 in shift; IR 1.14% VDD, 1.24% VSS; group skew 50.0 / 54.9 / 46.5 / 76.1 ps
      - closure_3.rst
+   * - bba32a6 ``make signoff`` from a clean checkout (ECO port margins, shift repair on the routed extraction)
+     - cluster
+     - GDS, full sign-off with DRC, every script
+     - -1.9 / -27.9
+     - -1.9
+     - +6.4
+     - 0
+     - 0 (router), DRC pass
+     - 4,879 ECO cells in func, 808 in shift; 1 pin at 346 ps; ECO stage taken back at eff3bb2
+     - closure_4.rst
+   * - eff3bb2 release sign-off on the c846882 databases
+     - tile and cluster
+     - full sign-off with DRC
+     - 0.0 / -2.0 (cluster), +16.5 (tile)
+     - 0
+     - -0.6 (cluster), +13.6 (tile)
+     - 0
+     - DRC pass
+     - tile SIGNOFF PASS, cluster SIGNOFF OPEN (slack only, 28 passed)
+     - closure_4.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and

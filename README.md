@@ -13,24 +13,28 @@ times in `tca_cluster`.
 
 ## Status
 
-**The block is not signed off.** `make signoff` ran once from a clean
-checkout at c846882 (3 h 32 min at 12 threads; record in
-[runs/closure_3.rst](runs/closure_3.rst)). The tile ends in SIGNOFF PASS. The
-cluster's only misses in `signoff run signoff/tca_cluster.toml` are two port
-paths in `slack`, each by less than 2.1 ps and listed in `signoff/pending`:
-hold -0.6 ps at FF and shift setup -2.0 ps at SS. That run's verdict read
-SIGNOFF FAIL, because the pending row of `clocks` had nothing left under it;
-the row is removed. Among the project's own scripts `make flat-timing` fails
-(-8.8 ps setup at scan_out[26] in `func`), and `make phys-cases` failed on one
-bad input that was no longer bad: its 10,000 cells swapped to SLVT came to
-exactly 28.00% of the cluster. That case now swaps every cell, and both
-levels then fail it (100%), rerun on the same databases. Every figure below comes from
-that run unless it says otherwise. Earlier rounds are in
-[runs/](runs/runs.rst). Cluster figures rest on the tile's views and on the
-SRAM's typical-only model, so they are estimates.
+**The block is not signed off.** Release 1.0 is tagged `v1.0`. Its build
+inputs (RTL, constraints, flow, scripts and sign-off configurations) are
+identical to those of commit c846882, whose `make signoff` from a clean
+checkout (3 h 32 min at 12 threads; record in
+[runs/closure_3.rst](runs/closure_3.rst)) built the released databases and
+gives the figures below. The tagged commit differs from c846882 only in
+documents, records, `signoff/pending` and one bad input in `tests/cases/`.
+`make handoff` ran on those databases and read every view back.
 
-Release 1.0 is not tagged. The hand-off views of the run were built and read
-back (`make handoff`), but the block is not signed off.
+The tile ends in SIGNOFF PASS. The cluster's only misses are two port paths in
+`slack`, each by less than 2.1 ps, and the project's flat timing (-8.8 ps at
+scan_out[26] in `func`). Each stays in `signoff/pending` with its best figure
+and cause after four rounds of fixes. At the release commit, `signoff run` on those
+databases reads SIGNOFF PASS for the tile and SIGNOFF OPEN for the cluster
+(28 checks passed, slack open), as recorded in
+[runs/closure_4.rst](runs/closure_4.rst).
+
+A fourth round at bba32a6 (record in [runs/closure_4.rst](runs/closure_4.rst))
+cleared the hold miss but left shift setup at -27.9 ps, so its ECO stage was
+taken back. Earlier rounds are in [runs/](runs/runs.rst). Cluster figures rest
+on the tile's views and on the SRAM's typical-only model, so they are
+estimates.
 
 RTL freeze is declared at commit 5b31079, the last change to `rtl/`. No run
 since has called for an RTL change. Later RTL changes need a reason from a
@@ -85,15 +89,18 @@ Closed at this commit:
 Open (each in `signoff/pending` with its figure and cause):
 
 - cluster hold -0.6 ps at FF (rd5_data[121]) and shift setup -2.0 ps at SS
-  (res_ready), one endpoint each; the ECO's full reroute moves port paths
-  after their repair, and one more repair needs another route
+  (res_ready), one endpoint each; the ECO's full reroute moves port nets by up
+  to 22 ps after their repair, and the res_ready fanout starts 160 um from its
+  pin; the next attempt keeps the fourth round's port hold margin and places
+  the request and result port registers beside their pins
 - flat timing -8.8 ps at scan_out[26] in `func` and `capture`, which the tile
   views read as passing (a reference register about 4 ps apart and the
   tile's output model)
 - the FF timing views carry the late clock-to-output arrival only, 7 to
   10.5 ps optimistic for hold on the tile's registered outputs; the cluster's
   ECO keeps a 15 ps hold margin and flat timing checks it
-- release 1.0 is not tagged: the block is not signed off
+- release 1.0 is tagged although the block is not signed off, with the
+  misses above
 
 ## Use
 
