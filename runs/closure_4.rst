@@ -153,7 +153,8 @@ Release sign-off
 The release keeps every build input of c846882: RTL, constraints, flow,
 scripts and sign-off configurations are unchanged from that commit at eff3bb2
 and after. `signoff run` at both levels, at eff3bb2, on the databases of the
-c846882 run, with the renewed `signoff/pending`::
+c846882 run, with the pending rows of the third round's record (the same
+keys as now)::
 
    SIGNOFF PASS tca_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
    OPEN  slack        60 of 63 items passed

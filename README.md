@@ -25,8 +25,8 @@ documents, records, `signoff/pending` and one bad input in `tests/cases/`.
 The tile ends in SIGNOFF PASS. The cluster's only misses are two port paths in
 `slack`, each by less than 2.1 ps, and the project's flat timing (-8.8 ps at
 scan_out[26] in `func`). Each stays in `signoff/pending` with its best figure
-and cause after four rounds of fixes. At the release commit, `signoff run` on those
-databases reads SIGNOFF PASS for the tile and SIGNOFF OPEN for the cluster
+and cause after four rounds of fixes. At eff3bb2, whose build inputs are the same,
+`signoff run` on those databases reads SIGNOFF PASS for the tile and SIGNOFF OPEN for the cluster
 (28 checks passed, slack open), as recorded in
 [runs/closure_4.rst](runs/closure_4.rst).
 
