@@ -292,9 +292,9 @@ level, so ``make tile-gds cluster-gds`` must have run first.
      - scan-inserted final netlist
      - all
      - ``make tile-final``
-   * - ``tca_tile/tca_tile_ss.spef``, ``_tt.spef``, ``_ff.spef``
+   * - ``tca_tile/tca_tile.spef``
      - parasitics of the routed tile
-     - SS, TT, FF
+     - all
      - ``make tile-final``
    * - ``tca_tile/constraints/``
      - ``tca_tile_func.sdc``, ``_shift.sdc``, ``_capture.sdc`` and
@@ -322,9 +322,9 @@ level, so ``make tile-gds cluster-gds`` must have run first.
      - final netlist of the top, with the tile's alongside
      - all
      - ``make cluster-final``
-   * - ``tca_cluster/tca_cluster_ss.spef``, ``_tt.spef``, ``_ff.spef``
+   * - ``tca_cluster/tca_cluster.spef``
      - parasitics of the top
-     - SS, TT, FF
+     - all
      - ``make cluster-final``
    * - ``tca_cluster/constraints/``
      - ``tca_cluster_func.sdc``, ``_shift.sdc``, ``_capture.sdc`` and
@@ -337,8 +337,8 @@ level, so ``make tile-gds cluster-gds`` must have run first.
      - ``make handoff``
 
 * The kit has one set of extraction rules, and the finish stage of each level
-  extracts once, so the three SPEF files of a level are one extraction under
-  three names.
+  extracts once. Each level therefore hands over one SPEF file, and every
+  timing corner (SS, TT and FF) reads that file.
 * The SRAM has a typical-only timing view, which every corner takes. The
   constraints derate its delays by 10%.
 * The Liberty models are written with ``clk`` as the only constraint and no

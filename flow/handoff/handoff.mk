@@ -17,7 +17,7 @@ HANDOFF_TILE_VIEWS := build/tca_cluster/views
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TILE_FILES := \
 	$(HANDOFF_TILE)/tca_tile.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/tca_tile_$(corner).lib $(HANDOFF_TILE)/tca_tile_$(corner).spef) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/tca_tile_$(corner).lib) $(HANDOFF_TILE)/tca_tile.spef \
 	$(HANDOFF_TILE)/tca_tile.gds $(HANDOFF_TILE)/tca_tile.v \
 	$(HANDOFF_TILE)/tca_tile_chains.txt \
 	$(patsubst constraints/%,$(HANDOFF_TILE)/constraints/%,$(wildcard constraints/tca_tile_*))
@@ -25,7 +25,7 @@ HANDOFF_CLUSTER_FILES := \
 	$(HANDOFF_CLUSTER)/tca_cluster.gds $(HANDOFF_CLUSTER)/tca_cluster.lef \
 	$(HANDOFF_CLUSTER)/tca_cluster_ss.lib $(HANDOFF_CLUSTER)/tca_cluster_ff.lib \
 	$(HANDOFF_CLUSTER)/tca_cluster.v $(HANDOFF_CLUSTER)/tca_tile.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CLUSTER)/tca_cluster_$(corner).spef) \
+	$(HANDOFF_CLUSTER)/tca_cluster.spef \
 	$(HANDOFF_CLUSTER)/tca_cluster_chains.txt \
 	$(patsubst constraints/%,$(HANDOFF_CLUSTER)/constraints/%,$(wildcard constraints/tca_cluster_*))
 
@@ -52,7 +52,8 @@ $(eval $(call handoff_tile_liberty,ss,slow))
 $(eval $(call handoff_tile_liberty,tt,typical))
 $(eval $(call handoff_tile_liberty,ff,fast))
 
-$(HANDOFF_TILE)/tca_tile_%.spef: $(HANDOFF_TILE_FINAL)/6_final.spef
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+$(HANDOFF_TILE)/tca_tile.spef: $(HANDOFF_TILE_FINAL)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -105,7 +106,7 @@ $(HANDOFF_CLUSTER)/tca_tile.v: $(HANDOFF_TILE_FINAL)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_CLUSTER)/tca_cluster_%.spef: $(HANDOFF_CLUSTER_FINAL)/6_final.spef
+$(HANDOFF_CLUSTER)/tca_cluster.spef: $(HANDOFF_CLUSTER_FINAL)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 

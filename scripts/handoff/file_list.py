@@ -1,6 +1,5 @@
 import argparse
 import collections
-import hashlib
 import os
 import re
 import sys
@@ -13,9 +12,7 @@ CONTENTS = {
         ("tca_tile_ff.lib", "timing model at FF"),
         ("tca_tile.gds", "layout"),
         ("tca_tile.v", "scan-inserted final netlist, without tap and fill cells"),
-        ("tca_tile_ss.spef", "parasitics"),
-        ("tca_tile_tt.spef", "parasitics"),
-        ("tca_tile_ff.spef", "parasitics"),
+        ("tca_tile.spef", "parasitics of the one extraction, for every corner"),
         ("constraints/", "SDC of the func, shift and capture modes and the file they source"),
         ("tca_tile_chains.txt", "scan chain order, walked on the final database"),
     ],
@@ -26,9 +23,7 @@ CONTENTS = {
         ("tca_cluster_ff.lib", "timing model at FF"),
         ("tca_cluster.v", "scan-inserted final netlist, without tap and fill cells"),
         ("tca_tile.v", "the tile's final netlist, for a flat netlist of the cluster"),
-        ("tca_cluster_ss.spef", "parasitics"),
-        ("tca_cluster_tt.spef", "parasitics"),
-        ("tca_cluster_ff.spef", "parasitics"),
+        ("tca_cluster.spef", "parasitics of the one extraction, for every corner"),
         ("constraints/", "SDC of the func, shift and capture modes and the file they source"),
         ("tca_cluster_chains.txt", "scan chain order down to every tile register, walked on the final database"),
     ],
@@ -108,14 +103,6 @@ def describe_liberty(path):
     return f"nominal {values.get('voltage', 0):g} V, {values.get('temperature', 0):g} C"
 
 
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("handoff")
@@ -141,21 +128,11 @@ def main():
                 lines.append(f"  {name:<26} {text}, {os.path.getsize(path):,} bytes")
         lines.append("")
 
-    # The kit has one set of extraction rules, so the corners' SPEF files are
-    # one extraction. Their identity is checked here rather than assumed.
     lines.append("Parasitics")
     lines.append("")
-    for level in CONTENTS:
-        paths = [os.path.join(args.handoff, level, f"{level}_{corner}.spef") for corner in ("ss", "tt", "ff")]
-        if not all(os.path.isfile(path) for path in paths):
-            continue
-        digests = {digest(path) for path in paths}
-        if len(digests) == 1:
-            lines.append(f"{level}_ss.spef, _tt and _ff are the same file (sha256 {digests.pop()[:16]}).")
-        else:
-            lines.append(f"{level}_ss.spef, _tt and _ff differ.")
     lines.append("ASAP7 has one set of OpenRCX extraction rules (one process corner), so")
-    lines.append("one extraction serves every corner. The corners differ in the cells only.")
+    lines.append("each level has one SPEF file, and every timing corner reads it. The")
+    lines.append("corners differ in the cells only.")
     lines.append("")
     lines.append(NOTES)
 

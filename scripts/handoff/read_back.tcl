@@ -11,8 +11,9 @@ proc fail {message} {
 set expected {}
 foreach name {tca_tile.lef tca_tile.gds tca_tile.v tca_tile_chains.txt} { lappend expected tca_tile/$name }
 foreach name {tca_cluster.lef tca_cluster.gds tca_cluster.v tca_tile.v tca_cluster_chains.txt} { lappend expected tca_cluster/$name }
+lappend expected tca_tile/tca_tile.spef tca_cluster/tca_cluster.spef
 foreach corner $corners {
-  lappend expected tca_tile/tca_tile_$corner.lib tca_tile/tca_tile_$corner.spef tca_cluster/tca_cluster_$corner.spef
+  lappend expected tca_tile/tca_tile_$corner.lib
 }
 foreach corner {ss ff} { lappend expected tca_cluster/tca_cluster_$corner.lib }
 foreach level {tca_tile tca_cluster} {
@@ -84,8 +85,9 @@ if {[llength $unlinked]} { fail "[llength $unlinked] cells of the netlist have n
 puts "netlist: [llength [get_cells *]] instances of [dict size $references] cells, linked at $corners"
 
 # PARASITICS
+# One extraction serves every corner.
 foreach corner $corners {
-  read_spef -corner $corner $handoff/tca_cluster/tca_cluster_$corner.spef
+  read_spef -corner $corner $handoff/tca_cluster/tca_cluster.spef
 }
 
 # CONSTRAINTS

@@ -5,7 +5,7 @@ import sys
 import time
 
 from tools import fail as report_failure
-from tools import run_tool
+from tools import MODEL_THREADS, run_tool, simulator_version
 
 parser = argparse.ArgumentParser(description="BIST simulation of the cluster netlist with the SRAM model.")
 parser.add_argument("--netlist", required=True, nargs="+", help="cluster netlist, or the cluster RTL")
@@ -33,12 +33,13 @@ for path in sources:
         fail(f"{path} is missing")
 
 # BUILD
+version = simulator_version("BIST simulation")
 os.makedirs(arguments.work, exist_ok=True)
 build_log = os.path.join(arguments.work, "build.log")
 command = [
     "verilator", "--binary", "--timing", "--top-module", bench,
     "--Mdir", os.path.join(arguments.work, "obj"), "-j", str(arguments.threads),
-    "--threads", str(arguments.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+    "--threads", str(MODEL_THREADS), "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
     "--timescale", "1ns/1ps", "-O1", "--x-assign", "unique", "--x-initial", "unique",
 ] + sources
 start = time.time()
@@ -68,5 +69,6 @@ passed, failed = map(int, re.findall(r"\d+", summary[0]))
 if passed + failed != CHECKS or failed != sum(line.endswith("FAIL") for line in judged):
     fail(f"the summary does not add up, see {run_log}")
 print(f"build {build_seconds:.0f} s, run {run_seconds:.0f} s")
+print(f"simulator {version}, model threads {MODEL_THREADS}")
 print(summary[0])
 sys.exit(1 if failed else 0)

@@ -5,7 +5,7 @@ import sys
 import time
 
 from tools import fail as report_failure
-from tools import run_tool
+from tools import MODEL_THREADS, run_tool, simulator_version
 
 parser = argparse.ArgumentParser(description="Scan shift simulation of a tile or cluster netlist through every chain.")
 parser.add_argument("--level", choices=["tile", "cluster"], required=True)
@@ -87,6 +87,7 @@ else:
     chain_count = 36
 
 # BUILD
+version = simulator_version("scan shift")
 sources = [arguments.cells] + arguments.netlist
 if arguments.level == "cluster":
     sources += [arguments.tile_netlist, "tb/tca_tb_fault_pkg.sv", arguments.sram_model]
@@ -101,7 +102,7 @@ build_log = os.path.join(arguments.work, "build.log")
 command = [
     "verilator", "--binary", "--timing", "--top-module", bench,
     "--Mdir", os.path.join(arguments.work, "obj"), "-j", str(arguments.threads),
-    "--threads", str(arguments.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+    "--threads", str(MODEL_THREADS), "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
     "--timescale", "1ns/1ps", "-O1", "--x-assign", "unique", "--x-initial", "unique",
 ] + sources
 start = time.time()
@@ -179,5 +180,6 @@ for c in range(chain_count):
     print(f"chain {c}: length {length}, {polarity}, FAIL (measured {measured})")
 
 print(f"longest chain {longest}, {shifts} shifts, build {build_seconds:.0f} s, run {run_seconds:.0f} s")
+print(f"simulator {version}, model threads {MODEL_THREADS}")
 print(f"{passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)

@@ -18,3 +18,19 @@ def run_tool(check, command, log_path, timeout):
             fail(check, f"{command[0]} ran past {timeout} s, see {log_path}")
     if result.returncode != 0:
         fail(check, f"{command[0]} ended with code {result.returncode}, see {log_path}")
+
+
+# Verilator 5.046 stops in its thread scheduler on the cluster netlist with --threads 4
+# (Internal Error: V3TSP.cpp:355, No unmarked edges found in tour), so the netlist models
+# are built single-threaded. The C++ compile keeps its parallel jobs.
+MODEL_THREADS = 1
+
+
+def simulator_version(check):
+    try:
+        result = subprocess.run(["verilator", "--version"], capture_output=True, text=True, timeout=60)
+    except FileNotFoundError:
+        fail(check, "verilator is not installed")
+    if result.returncode != 0 or not result.stdout.strip():
+        fail(check, "verilator --version gave no version")
+    return result.stdout.strip().splitlines()[0]
