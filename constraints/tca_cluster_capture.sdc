@@ -30,10 +30,16 @@ set_multicycle_path -setup 4 -from $scan_enable_register -to $scan_enable_pins
 set_multicycle_path -hold 3 -from $scan_enable_register -to $scan_enable_pins
 
 # SCAN PORTS
-# Scan data moves only in shift, but the ports are held to the west edge's
-# stream budgets against clk here too, so that no scan input or output is left
-# untimed in this mode.
+# The scan inputs keep the west edge's command budget against clk.
 set_input_delay {*}$outside -max 450 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# The bit that the pulse captures into a chain's last flop is read in the shift
+# that follows. Its group's first shift edge comes at least 8 clk cycles after
+# the pulse (CAPTURE_TO_SHIFT, checked by the cluster testbench), and the tester
+# strobes 1.6 ns before that edge, so the bit has 6.4 ns. Six cycles less the
+# 0.5 ns output budget leave it 5.5 ns. Hold stays at the pulse.
+set_multicycle_path -setup 6 -to [get_ports scan_out*]
+set_multicycle_path -hold 5 -to [get_ports scan_out*]

@@ -23,20 +23,26 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN PORTS
-# Scan data moves only in shift, but the ports are held to the west edge's
-# stream budgets against clk here too, so that no scan input or output is left
-# untimed in this mode.
+# The scan inputs keep the west edge's command budget against clk, so their nets
+# to the chain heads stay timed in this mode too.
 set_input_delay {*}$outside -max 450 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Every scan output is gated by test_mode, so in this mode it is held low and
+# has no path to time.
 
 # SCAN ENABLE IN THE FLOW
 # With the test controls free, the flow's sessions also time se_hold to the scan
 # enable pins. They take the four-cycle multicycle of the capture constraints,
 # which the sequencer's settling window gives, so that repair does not pad a
 # path that has four cycles.
+#
+# The scan outputs are timed there as the capture constraints time them, since
+# the gate's test_mode input is free too.
 if {[info exists ::env(CLUSTER_FLOW)]} {
+  set_multicycle_path -setup 6 -to [get_ports scan_out*]
+  set_multicycle_path -hold 5 -to [get_ports scan_out*]
   set scan_enable_register [get_cells -hierarchical *se_hold*]
   set scan_enable_pins [concat [get_pins -hierarchical */SE] [get_pins u_tile_*/scan_en]]
   set_multicycle_path -setup 4 -from $scan_enable_register -to $scan_enable_pins

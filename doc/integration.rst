@@ -345,10 +345,14 @@ level, so ``make tile-gds cluster-gds`` must have run first.
   case analysis, so they stand for ``func``. The chip times ``shift`` and
   ``capture`` on the netlists and SPEF with the mode constraints.
 * write_timing_model gives each clocked output the late clock-to-output
-  arrival only, so the FF model is optimistic for hold at the chip's
-  registers. On the tile's models this was 7 to 10.5 ps on registered outputs
-  against flat timing. The chip should keep 15 ps of hold margin on paths from
-  the cluster's outputs, or time them on the netlists.
+  arrival only. The tile's FF model, which the cluster's hold analysis reads,
+  is moved to the early arrival of each output and edge (by 6.6 to 9.0 ps on
+  registered outputs and 88 to 155 ps on the four ready and valid outputs that
+  the tile's reset also drives, on the c846882 tile), so it agrees with flat
+  timing for hold. Its FF setup is optimistic by the same amounts, and setup is
+  judged at SS. The cluster's own FF model keeps the late arrival, so the chip
+  should keep 15 ps of hold margin on paths from the cluster's outputs, or time
+  them on the netlists.
 * Every pin of the models carries a max_transition of 320 ps, the kit's
   limit, which write_timing_model leaves out.
 * The constraint files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,

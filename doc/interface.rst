@@ -94,8 +94,14 @@ registers:
 * every output, ``scan_phase`` included, is valid 0.5 ns before the next edge
   of ``clk``
 * in ``shift``, ``scan_in`` and ``scan_out`` have 1.6 ns against the shift clock
-  of their chain's group; in ``func`` and ``capture`` they take the command and
-  result budgets against ``clk``
+  of their chain's group, and the tester reads ``scan_out`` only in this mode
+* in ``func`` and ``capture``, ``scan_in`` takes the command budget against
+  ``clk``
+* every ``scan_out`` is gated by ``test_mode``, so it is low in ``func``
+* the bit that the capture pulse loads into a chain's last flop is read in the
+  shift that follows, whose first edge comes at least 8 ``clk`` cycles after the
+  pulse, so ``scan_out`` must settle within 6.4 ns of the pulse (the ``capture``
+  constraints time 6 cycles less the 0.5 ns output budget)
 
 Command stream
 --------------
@@ -485,6 +491,9 @@ clocks a group while the internal scan enable is settling.
 * The capture pulse clocks all four groups at the sixth edge after the last
   group 3 shift edge. ``scan_phase`` is also high in the cycle of the capture
   pulse. The groups then stay unclocked until ``scan_en`` rises again.
+* A shift that starts in the cycle of the capture pulse has its first group 0
+  edge 8 cycles after the pulse, so the captured bits stay on ``scan_out`` for
+  at least 8 cycles before the first shift edge.
 * ``scan_en`` must stay low from its fall until the capture pulse, and
   ``test_mode`` must stay high through the whole test.
 

@@ -546,6 +546,28 @@ cluster of record). The tester needs ``scan_phase``
 because the divided clocks are internal. It aligns ``scan_in`` and ``scan_out``
 of each chain to the phase of that chain's group.
 
+The scan ports are observed as follows, and the constraints of each mode follow
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_in``
+     - ``scan_out``
+   * - ``func``
+     - not used, timed with the command budget
+     - held low by ``test_mode`` (an AND gate that the flow puts before each
+       output), so not timed
+   * - ``shift``
+     - applied on the chain's group phase, 1.6 ns
+     - strobed on the chain's group phase, 1.6 ns
+   * - ``capture``
+     - not used, timed with the command budget
+     - read in the next shift, at least 8 cycles after the pulse, so timed as
+       6 cycles with the 0.5 ns output budget (the cluster testbench checks
+       the 8 cycles)
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -1239,7 +1261,8 @@ design review record that each run covers.
      - scan_modes
      - ``test_mode`` shift and capture sequencing, group clock rotation,
        ``scan_phase``, settling of 4 cycles around ``scan_en`` changes and
-       pulses shorter than that, capture pulse (S3, S4)
+       pulses shorter than that, capture pulse, at least 8 cycles from the
+       capture pulse to the next shift edge (S3, S4)
    * - cluster
      - scan_fill
      - random data on every ``scan_in`` bit for 4,000 shift cycles, one

@@ -552,12 +552,20 @@ proc next_stage {net scan_out {depth 0}} {
   }
   set lockup_master [target lockup_master]
   set chain_macro [target chain_macro]
+  lassign [target scan_output_gate] gate_master gate_port
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {[string match $::targets::scan_flop_master $master] && $pin eq $::targets::scan_input_pin} {
+    if {$gate_master ne "" && [string match $gate_master $master] && $depth < 6 && [gated_by $inst $iterm $gate_port]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          set stage [next_stage [$output getNet] $scan_out [expr {$depth + 1}]]
+          if {[lindex $stage 0] ne "fault"} { lappend found $stage }
+        }
+      }
+    } elseif {[string match $::targets::scan_flop_master $master] && $pin eq $::targets::scan_input_pin} {
       lappend found [list flop $inst]
     } elseif {$lockup_master ne "" && [string match $lockup_master $master] && $pin eq $::targets::lockup_input_pin} {
       lappend found [list latch $inst]
@@ -575,6 +583,28 @@ proc next_stage {net scan_out {depth 0}} {
   if {[llength $found] == 1} { return [lindex $found 0] }
   if {![llength $found]} { return [list fault "no next stage on [plain_name [$net getName]]"] }
   return [list fault "a branch on [plain_name [$net getName]]"]
+}
+
+# Whether every other input of a scan output gate comes from the named port,
+# through buffers only.
+proc gated_by {inst chain_input port} {
+  set gated 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $chain_input} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      if {$port in [lmap bterm [$net getBTerms] {plain_name [$bterm getName]}]} break
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq "NULL" || $port ni [lmap bterm [$net getBTerms] {plain_name [$bterm getName]}]} { return 0 }
+    set gated 1
+  }
+  return $gated
 }
 
 # The clock group of a clock net: back through buffers, inverters and clock

@@ -16,6 +16,7 @@ module tca_cluster_tb;
   localparam int SKID_BEATS = 2;            // beats that the column's skid buffer holds for a tile
   localparam int PAUSE_BEAT = 5;
   localparam int PAUSE_CYCLES = 20;
+  localparam int CAPTURE_TO_SHIFT = 8;      // capture pulse to the next group 0 shift edge, at least
 
   localparam logic [31:0] ID_VALUE = 32'h5443_4131;
   localparam logic [31:0] SEED_RESET = 32'h9E37_79B9;
@@ -2077,6 +2078,7 @@ module tca_cluster_tb;
     longint highs [$];
     longint changed;
     longint last_shift;
+    longint capture_cycle;
     logic [23:0] vertices [$];
 
     every_tile_edges(1);
@@ -2159,6 +2161,28 @@ module tca_cluster_tb;
     changed = cycle;
     watch_phase(40, highs);
     check_rotation("shift after short scan_en pulses", highs, changed, 40);
+
+    // Shift started in the cycle of the capture pulse, the earliest a tester can
+    // read the captured bits. The scan output constraints of the capture mode
+    // take at least CAPTURE_TO_SHIFT cycles from the pulse to the first shift edge.
+    while (!scan_phase) begin
+      @(negedge clk);
+    end
+    scan_en = 1'b0;
+    @(negedge clk);
+    while (!scan_phase) begin
+      @(negedge clk);
+    end
+    capture_cycle = cycle;
+    scan_en = 1'b1;
+    watch_phase(40, highs);
+    if (highs.size() == 0 || highs[0] - capture_cycle < CAPTURE_TO_SHIFT) begin
+      fail($sformatf("first group 0 shift edge %0d cycles after the capture pulse, at least %0d expected",
+                     highs.size() ? highs[0] - capture_cycle : -1, CAPTURE_TO_SHIFT));
+    end
+    else begin
+      $display("first group 0 shift edge %0d cycles after the capture pulse", highs[0] - capture_cycle);
+    end
     while (!scan_phase) begin
       @(negedge clk);
     end

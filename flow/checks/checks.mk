@@ -144,7 +144,8 @@ PHYS_CASES := \
 	cluster:phys_cluster_move_pins:pins_under \
 	cluster:phys_cluster_move_pins:spine_pins \
 	cluster:phys_cluster_move_sram:spine_macro \
-	cluster:phys_cluster_bypass_lockup:scan_phases
+	cluster:phys_cluster_bypass_lockup:scan_phases \
+	cluster:phys_cluster_ungate_scan_out:scan_chains
 
 phys-cases: $(PHYS_FLAT_INPUTS)
 	mkdir -p $(PHYS_BUILD)/cases

@@ -51,15 +51,16 @@ cluster_inputs_global_place := $(CLUSTER_ROOT)/flow/cluster/global_place.tcl $(C
 cluster_inputs_place := $(CLUSTER_ROOT)/flow/cluster/place.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC)
 cluster_inputs_clock_tree := $(CLUSTER_ROOT)/flow/cluster/clock_tree.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC)
 cluster_inputs_global_route := $(CLUSTER_ROOT)/flow/cluster/global_route.tcl $(CLUSTER_ROOT)/flow/cluster/route_layers.tcl $(CLUSTER_COMMON) $(CLUSTER_SDC)
+cluster_inputs_repair := $(addprefix $(CLUSTER_ROOT)/flow/,cluster/repair.tcl common/eco.tcl cluster/route_layers.tcl) $(CLUSTER_COMMON) $(CLUSTER_SDC)
 cluster_inputs_detail_route := $(CLUSTER_ROOT)/flow/cluster/detail_route.tcl $(CLUSTER_COMMON)
-cluster_inputs_eco := $(addprefix $(CLUSTER_ROOT)/flow/,cluster/eco.tcl cluster/eco_route.tcl cluster/eco_vt.tcl common/eco.tcl cluster/clock_balance.tcl cluster/route_layers.tcl) $(CLUSTER_COMMON) $(CLUSTER_SDC)
+cluster_inputs_eco := $(addprefix $(CLUSTER_ROOT)/flow/,cluster/eco_vt.tcl common/eco.tcl) $(CLUSTER_COMMON) $(CLUSTER_SDC)
 cluster_inputs_finish := $(CLUSTER_ROOT)/flow/cluster/finish.tcl $(CLUSTER_COMMON)
 
 .PHONY: cluster-stamp-force
 $(CLUSTER_STAMPS)/%.sha: cluster-stamp-force
 	@$(CLUSTER_ROOT)/scripts/stamp.sh $@ $(cluster_inputs_$*)
 
-.PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-gds cluster-report cluster-picture cluster-early
+.PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-repair cluster-route cluster-eco cluster-final cluster-gds cluster-report cluster-picture cluster-early
 
 # TILE VIEWS
 # Each corner is written in a session of its own.
@@ -125,26 +126,30 @@ cluster-grt: $(CLUSTER_BUILD)/global_route.odb
 $(CLUSTER_BUILD)/global_route.odb: $(CLUSTER_BUILD)/clock_tree.odb $(CLUSTER_STAMPS)/global_route.sha
 	$(call cluster_stage,global_route)
 
+# REPAIR ON THE GLOBAL ROUTES
+# Clock leaves and tie cells at the slow corner, then the functional repairs at
+# both corners, then shift at each corner alone. Every cell that a repair adds
+# or moves is placed here, before the one detailed route.
+cluster-repair: $(CLUSTER_BUILD)/repair_shift_fast.odb
+
+$(CLUSTER_BUILD)/repair_shift_fast.odb: $(CLUSTER_BUILD)/global_route.odb $(CLUSTER_STAMPS)/repair.sha $(TILE_VIEW_FILES)
+	for step in clock func shift_slow shift_fast; do \
+	  export REPAIR_STEP=$$step; \
+	  case $$step in clock|shift_slow) export FLOW_CORNERS=slow;; shift_fast) export FLOW_CORNERS=fast;; *) export FLOW_CORNERS="slow fast";; esac; \
+	  $(CLUSTER_OPENROAD) flow/cluster/repair.tcl > $(CLUSTER_BUILD)/repair_$$step.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/repair_$$step.log; exit 1; }; \
+	  grep '^eco:\|^repair:' $(CLUSTER_BUILD)/repair_$$step.log; \
+	done
+
 cluster-route: $(CLUSTER_BUILD)/route.odb
 
-$(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/global_route.odb $(CLUSTER_STAMPS)/detail_route.sha
+$(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/repair_shift_fast.odb $(CLUSTER_STAMPS)/detail_route.sha
 	$(call cluster_stage,detail_route)
 
-# ECO ON THE ROUTED DATABASE
-# Clock leaves and tie cells at the slow corner, then the functional repairs at
-# both corners, then shift at each corner alone, then one route of the whole
-# block, then threshold-voltage swaps that keep every wire.
+# THRESHOLD-VOLTAGE SWAPS ON THE ROUTED DATABASE
+# Each swap keeps its cell's footprint and pins, so no net is routed again.
 cluster-eco: $(CLUSTER_BUILD)/eco_vt.odb
 
 $(CLUSTER_BUILD)/eco_vt.odb: $(CLUSTER_BUILD)/route.odb $(CLUSTER_STAMPS)/eco.sha $(TILE_VIEW_FILES)
-	for step in clock func shift_slow shift_fast; do \
-	  export ECO_STEP=$$step; \
-	  case $$step in clock|shift_slow) export FLOW_CORNERS=slow;; shift_fast) export FLOW_CORNERS=fast;; *) export FLOW_CORNERS="slow fast";; esac; \
-	  $(CLUSTER_OPENROAD) flow/cluster/eco.tcl > $(CLUSTER_BUILD)/eco_$$step.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/eco_$$step.log; exit 1; }; \
-	  grep '^eco:' $(CLUSTER_BUILD)/eco_$$step.log; \
-	done
-	$(call cluster_stage,eco_route)
-	grep '^eco:' $(CLUSTER_BUILD)/eco_route.log
 	for step in vt_func vt_shift_slow vt_shift_fast; do \
 	  export ECO_STEP=$$step; \
 	  case $$step in vt_shift_slow) export FLOW_CORNERS=slow;; vt_shift_fast) export FLOW_CORNERS=fast;; *) export FLOW_CORNERS="slow fast";; esac; \

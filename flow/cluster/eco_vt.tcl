@@ -2,18 +2,18 @@ source flow/common/asap7_liberty.tcl
 source flow/cluster/views.tcl
 source flow/common/eco.tcl
 
-# The routed ECO leaves a few paths a few ps short, and any new cell would cost another full route. A cell swapped
-# for its twin of another threshold voltage keeps its footprint and pins, so the wires stay as routed. Steps run as
-# in the ECO stage, each in a session of its own.
+# The block is routed once, after every repair that adds or moves a cell. What the routes leave short is taken up
+# here by cells swapped for their twin of another threshold voltage, which keeps every footprint, pin and wire.
+# Steps run one session each, the shift steps with one corner loaded.
 set step $::env(ECO_STEP)
 set build $::env(CLUSTER_BUILD)
 set mode [dict get {vt_func func vt_shift_slow shift vt_shift_fast shift} $step]
-read_db $build/[dict get {vt_func eco.odb vt_shift_slow eco_vt_func.odb vt_shift_fast eco_vt_shift_slow.odb} $step]
+read_db $build/[dict get {vt_func route.odb vt_shift_slow eco_vt_func.odb vt_shift_fast eco_vt_shift_slow.odb} $step]
 source flow/common/parasitics_asap7.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 foreach corner $::flow_corners {
-  read_spef -corner $corner $build/eco.spef
+  read_spef -corner $corner $build/route.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/tca_cluster_$mode.sdc

@@ -150,6 +150,28 @@ foreach group {0 1 2 3} {
   }
   puts "scan chain $chain: [llength $flops] flops, [expr {[llength $segments] - 1}] lockup latches"
 }
+
+# SCAN OUTPUT GATES
+# Nothing reads scan_out in mission mode, so each output is held low there by
+# test_mode. Its chain would otherwise toggle it with functional data, and its
+# path would be timed against the stream budget in func.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+for {set chain 0} {$chain < 36} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set chain_net [$port getNet]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  $port disconnect
+  $port connect $gated_net
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $gated_net
+  set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  $gate setLocation [$pin xMin] [$pin yMin]
+  $gate setPlacementStatus PLACED
+}
+puts "scan output gates: 36 outputs held low by test_mode"
 global_connect
 file mkdir $::env(CLUSTER_BUILD)/scan
 scan_write_order $::env(CLUSTER_BUILD)/scan/chains.txt $chains $ports

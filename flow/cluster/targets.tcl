@@ -52,6 +52,7 @@ set lockup_input_pin D
 set lockup_output_pin Q
 set group_gate_pattern {^u_column_([0-3])\.u_group_gate\.u_icg$}
 set chain_macro {tca_tile scan_in scan_out}
+set scan_output_gate {AND2x* test_mode} ;# each scan_out is held low in mission mode
 set macro_clock_pin clk
 set scan_ports {}
 for {set k 0} {$k < $scan_chain_count} {incr k} {

@@ -46,6 +46,59 @@ puts -nonewline $handle $text
 close $handle
 puts "tile views: max_transition on $limited pins and buses"
 
+# EARLY ARRIVALS AT FF
+# write_timing_model gives each clock-to-output arc the late arrival only. The
+# fast view serves hold, so its arcs are moved to the early arrival of each
+# output and edge, as flat timing sees them; setup is judged at the slow corner.
+if {$corner eq "fast"} {
+  set_output_delay 0 -clock clk [all_outputs]
+  set spread {}
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    set port_pin [sta::find_pin $name]
+    foreach edge {rise fall} {
+      set late [get_property $port_pin arrival_max_$edge]
+      set early [get_property $port_pin arrival_min_$edge]
+      if {[string match -nocase *inf* $late] || [string match -nocase *inf* $early]} continue
+      dict set spread $name $edge [expr {$late - $early}]
+    }
+  }
+  set lines {}
+  set pin ""
+  set clocked 0
+  set table ""
+  set moved 0
+  set largest 0.0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set clocked 0
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set clocked 0
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+      set clocked 1
+    } elseif {$clocked && [regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+    } elseif {$clocked && $table ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
+      if {![dict exists $spread $pin $table]} { error "tile views: no early and late arrival at $pin ($table)" }
+      set delta [dict get $spread $pin $table]
+      set largest [expr {max($largest, $delta)}]
+      set values [join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] - $delta}]}] ,]
+      set line "$head$values$tail"
+      set table ""
+      incr moved
+    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+      set table ""
+    }
+    lappend lines $line
+  }
+  set outputs [llength [lsort -unique [lmap {name edges} $spread {set name}]]]
+  if {$moved != 2 * $outputs} { error "tile views: $moved clock-to-output tables moved for $outputs outputs" }
+  set text [join $lines \n]
+  set handle [open $views/tca_tile_$corner.lib w]
+  puts -nonewline $handle $text
+  close $handle
+  puts [format "tile views: %d clock-to-output tables moved to the early arrival, by up to %.1f ps" $moved $largest]
+}
+
 # ABSTRACT
 # Until the tile is routed its database holds only rails and straps, so the
 # abstract would leave M2 to M4 open to the top's router. Cover the outline on

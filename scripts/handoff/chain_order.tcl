@@ -86,7 +86,8 @@ proc clock_name {net} {
 # NEXT STAGE
 # The scan input that a net reaches: a scan flop's SI, a lockup latch's D, a
 # chain macro's scan input or the chain's output port. Port, repair and hold
-# buffers and inverters are passed through, and functional loads are left.
+# buffers and inverters are passed through, as is the test_mode gate before each
+# scan output, and functional loads are left.
 proc next_stages {net inverted {depth 0}} {
   global scan_flop_master lockup_master chain_macro
   set found {}
@@ -108,6 +109,8 @@ proc next_stages {net inverted {depth 0}} {
     } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
       set through [expr {[string match INV* $master] ? !$inverted : $inverted}]
       lappend found {*}[next_stages [[$inst findITerm Y] getNet] $through [expr {$depth + 1}]]
+    } elseif {[string match AND2* $master] && [string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+      lappend found {*}[next_stages [[$inst findITerm Y] getNet] $inverted [expr {$depth + 1}]]
     }
   }
   return $found

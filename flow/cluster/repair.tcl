@@ -1,0 +1,154 @@
+source flow/common/asap7_liberty.tcl
+source flow/cluster/views.tcl
+source flow/common/eco.tcl
+
+# Every repair that adds or moves a cell is made here, on the global routes, so that the block is routed in detail
+# once. The stage runs as one session a step, each on the last one's database. The group clocks of the shift
+# constraints take a mixed latency with both corners loaded, so the shift steps load one corner each.
+set step $::env(REPAIR_STEP)
+set build $::env(CLUSTER_BUILD)
+set mode [dict get {clock func func func shift_slow shift shift_fast shift} $step]
+read_db $build/[dict get {clock global_route.odb func repair_clock.odb shift_slow repair_func.odb shift_fast repair_shift_slow.odb} $step]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+source flow/common/parasitics_asap7.tcl
+source flow/cluster/route_layers.tcl
+set block [ord::get_db_block]
+
+# GLOBAL ROUTES
+# The guides that the database holds are taken up again, and every net is estimated from them.
+global_route -start_incremental
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+
+# CONSTRAINTS
+# Read after the parasitics, since the port budgets count from registers chosen by their clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/tca_cluster_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# MARGINS FROM THE ESTIMATE-TO-ROUTE SPREAD
+# On the c846882 databases the global-route estimate against the routed extraction read, at endpoints that missed
+# in either: func hold at FF up to 20.0 ps hopeful (median 4.4), func setup at SS pessimistic; shift setup at SS up
+# to 71.0 ps hopeful on the ready inputs (median 22.8), 39 ps of it in the clocks, since the group trees route 63 ps
+# faster than their estimate and the clock controller's branch, the port reference in shift, 24 ps; shift hold at
+# FF pessimistic but for one endpoint (3.7 ps). The repair takes those spreads as margins. In shift the ready and
+# stream inputs are repaired against budgets tightened by the clock part alone, so that the other shift paths are
+# not sized against a spread that they do not have.
+set hold_margin [dict get {clock 0 func 20 shift_slow 10 shift_fast 10} $step]
+set setup_margin [dict get {clock 0 func 0 shift_slow 10 shift_fast 0} $step]
+if {$mode eq "shift"} {
+  foreach {ports budget} [list [get_ports {cmd_valid cmd_data* res_ready req_ready}] 450 [get_ports {rd*_valid rd*_data*}] 400] {
+    set_input_delay {*}$outside -max [expr {$budget + 40}] $ports
+  }
+}
+eco_report "$step before"
+
+eco_snapshot
+global_route -start_incremental
+
+# Hold cells go beside the register that they delay, so that the wire before them stays driven by its own driver
+# and the cells drive short wires. A cell whose loads are all registers or hold cells already moved is set at their
+# centre, from the register back along each chain.
+proc hold_cells_beside_registers {before} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { dict set cells [$inst getName] $inst }
+  }
+  set moved {}
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set progress 0
+    dict for {name inst} $cells {
+      if {[dict exists $moved $name]} continue
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+      }
+      if {$output eq "" || $output eq "NULL"} continue
+      set xs {}
+      set ys {}
+      set ready 1
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![[$load getMaster] isSequential] && ![dict exists $moved [$load getName]]} { set ready 0; break }
+        lassign [$load getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {!$ready || ![llength $xs]} continue
+      $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      dict set moved $name 1
+      incr progress
+    }
+    if {!$progress} break
+  }
+  puts "repair: [dict size $cells] hold cells, [dict size $moved] set beside their registers"
+}
+
+proc names_now {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
+  return $names
+}
+
+switch $step {
+  clock {
+    # TIE CELLS
+    # One tie cell held the four group gates' test enables across the die.
+    foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+      repair_tie_fanout -separation 1 $tie
+    }
+
+    # CLOCK SLEW
+    # A padding buffer that drives its leaf's flops directly can sit far from some of them. Such drivers move up a
+    # size until every clock pin they drive is within 50 ps at the slow corner (the limit is 60 ps at the typical one).
+    set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    for {set round 0} {$round < 3} {incr round} {
+      set drivers {}
+      foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max_rise] <= 50.0} continue
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+        }
+      }
+      set resized 0
+      dict for {name inst} $drivers {
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index < 0 || $index == [llength $sizes] - 1} continue
+        replace_cell $name [lindex $sizes $index+1]
+        incr resized
+      }
+      puts "repair: clock slew round $round, [dict size $drivers] drivers of clock pins over 50 ps, $resized resized"
+      if {!$resized} break
+    }
+  }
+  func {
+    # DESIGN RULES AND TIMING
+    # Buffer removal is left out, since it would take back hold buffers. Threshold voltage is left to the routed
+    # database, where a swap keeps every wire.
+    repair_design -slew_margin 20 -cap_margin 20
+    set before [names_now]
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+    hold_cells_beside_registers $before
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_vt_swap
+  }
+  shift_slow {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_vt_swap
+    set before [names_now]
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+    hold_cells_beside_registers $before
+  }
+  shift_fast {
+    set before [names_now]
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+    hold_cells_beside_registers $before
+  }
+}
+
+eco_legalise
+global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_repair_$step.rpt
+estimate_parasitics -global_routing
+eco_report "$step after"
+write_db $build/repair_$step.odb
