@@ -1115,6 +1115,22 @@ to output, about 0.04 ns at FF. The flat timing of both levels checks both.
 In ``shift`` the same budgets apply against the 4.0 ns shift clock of the
 tile's group, because the paths and the wires are the same.
 
+The cluster is signed off on the tile's timing views, and flat timing checks the
+same netlists with every tile register visible. The two differ in two ways,
+which are bounded here. Flat timing decides where they disagree, and it must
+pass in every mode and at both corners, for setup and for hold.
+
+* Clock to output. The tile's FF view carries the early arrival of each output
+  and edge, so it agrees with flat timing for hold. The SS and TT views carry
+  the late arrival, so hold at SS through a tile output rests on flat timing.
+* Port reference. The cluster's port budgets count from the mean clock arrival
+  at its registers on ``clk``. The views hide the tiles' registers, so the
+  sign-off takes the mean over the top's registers alone, while flat timing
+  takes it over all of them. The difference must stay within 15 ps at SS, about
+  one padding stage of the clock balance. It was 11.0 ps on the databases of
+  c846882 (526.6 ps at the top's 7,802 registers against 515.6 ps at all
+  55,330). ``make flat-timing`` prints it for each run.
+
 Sizing parameter
 ----------------
 

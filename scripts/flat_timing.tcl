@@ -199,6 +199,28 @@ if {$clocks eq "propagated"} {
   puts "note: clocks are ideal, so no figure here includes clock latency or skew"
 }
 
+# PORT REFERENCE
+# The constraints count the port budgets from the mean clock arrival at the
+# registers on clk. Here that mean takes in the tiles' registers, while the
+# cluster's sign-off, which reads the tiles as views, takes the top's alone.
+# The two are reported; the specification bounds their difference.
+if {$clocks eq "propagated" && $mode ne "shift"} {
+  set sums {top {0.0 0} tile {0.0 0}}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set part [expr {[string match u_tile_* [get_full_name $pin]] ? "tile" : "top"}]
+    lassign [dict get $sums $part] total count
+    dict set sums $part [list [expr {$total + [lindex [dict values $corners] 0] * 1e12}] [incr count]]
+  }
+  lassign [dict get $sums top] top_total top_count
+  lassign [dict get $sums tile] tile_total tile_count
+  if {$top_count && $tile_count} {
+    set top_mean [expr {$top_total / $top_count}]
+    set all_mean [expr {($top_total + $tile_total) / ($top_count + $tile_count)}]
+    puts [format "reference: mean clk arrival %.1f ps at the top's %d registers, %.1f ps at all %d; views against flat %.1f ps" \
+      $top_mean $top_count $all_mean [expr {$top_count + $tile_count}] [expr {$top_mean - $all_mean}]]
+  }
+}
+
 # COVERAGE
 set unclocked 0
 set registers 0
@@ -242,22 +264,24 @@ puts "endpoints: $unconstrained unconstrained, besides $held_endpoints enables h
 if {$unconstrained > 0} { fail "$unconstrained unconstrained endpoints in $mode, [lrange $listed 0 3]" }
 
 # TIMING
-# Setup is judged at the slow corner and hold at the fast one.
+# Setup and hold are both judged at each corner. The cluster's sign-off reads
+# the tile's slow view, which carries late clock-to-output arrivals, so hold at
+# the slow corner is judged here too.
 if {"timing" in $checks} {
-  set side [expr {$corner eq "slow" ? "max" : "min"}]
-  set check [expr {$corner eq "slow" ? "setup" : "hold"}]
-  set worst [worst_slack -$side]
-  set total [total_negative_slack -$side]
-  puts [format "result %s %s %s: WNS %.1f ps, TNS %.1f ps" $mode $corner $check $worst $total]
-  if {[info exists ::env(FLAT_REPORTS)]} {
-    file mkdir $::env(FLAT_REPORTS)
-    report_checks -path_delay $side -group_path_count 20 -format end > $::env(FLAT_REPORTS)/${check}_${mode}_end.txt
-    report_checks -path_delay $side -fields {slew cap fanout} -digits 1 > $::env(FLAT_REPORTS)/${check}_${mode}_path.txt
-  }
-  if {[string match -nocase *inf* $worst]} {
-    fail "no $check path is timed in $mode at $corner"
-  } elseif {$worst < 0} {
-    fail [format "%s slack %.1f ps in %s at %s" $check $worst $mode $corner]
+  foreach {side check} {max setup min hold} {
+    set worst [worst_slack -$side]
+    set total [total_negative_slack -$side]
+    puts [format "result %s %s %s: WNS %.1f ps, TNS %.1f ps" $mode $corner $check $worst $total]
+    if {[info exists ::env(FLAT_REPORTS)]} {
+      file mkdir $::env(FLAT_REPORTS)
+      report_checks -path_delay $side -group_path_count 20 -format end > $::env(FLAT_REPORTS)/${check}_${mode}_${corner}_end.txt
+      report_checks -path_delay $side -fields {slew cap fanout} -digits 1 > $::env(FLAT_REPORTS)/${check}_${mode}_${corner}_path.txt
+    }
+    if {[string match -nocase *inf* $worst]} {
+      fail "no $check path is timed in $mode at $corner"
+    } elseif {$worst < 0} {
+      fail [format "%s slack %.1f ps in %s at %s" $check $worst $mode $corner]
+    }
   }
 }
 

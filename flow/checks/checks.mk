@@ -95,7 +95,7 @@ flat-timing: $(PHYS_FLAT_INPUTS)
 	    log=$(PHYS_BUILD)/flat_$${mode}_$$corner.log; \
 	    $(PHYS_FLAT_SESSION) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_CHECKS=timing FLAT_CLOCKS=$(PHYS_FLAT_CLOCKS) \
 	      FLAT_REPORTS=$(PHYS_BUILD)/flat_reports $(PHYS_STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-	    grep -h '^parasitics\|^note\|^registers\|^endpoints\|^result\|^FAIL\|^flat_timing' $$log; \
+	    grep -h '^parasitics\|^note\|^registers\|^endpoints\|^reference\|^result\|^FAIL\|^flat_timing' $$log; \
 	  done; \
 	done; \
 	exit $$status

@@ -60,7 +60,7 @@ cluster_inputs_finish := $(CLUSTER_ROOT)/flow/cluster/finish.tcl $(CLUSTER_COMMO
 $(CLUSTER_STAMPS)/%.sha: cluster-stamp-force
 	@$(CLUSTER_ROOT)/scripts/stamp.sh $@ $(cluster_inputs_$*)
 
-.PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-repair cluster-route cluster-eco cluster-final cluster-gds cluster-report cluster-picture cluster-early
+.PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-repair cluster-route cluster-eco cluster-final cluster-gds cluster-report cluster-picture cluster-port-picture cluster-early
 
 # TILE VIEWS
 # Each corner is written in a session of its own.
@@ -189,6 +189,15 @@ cluster-picture: $(CLUSTER_BUILD)/place.odb
 	  | openroad -no_init -no_splash -exit
 	$(PYTHON_EXE) $(CLUSTER_ROOT)/flow/cluster/picture.py $(CLUSTER_BUILD)/place.def \
 	  $(TILE_VIEWS)/tca_tile.lef $(CLUSTER_ROOT)/runs/tca_cluster_placed.png
+
+# The result and request ports with their ready cones, marked on the placed spine.
+cluster-port-picture: $(CLUSTER_BUILD)/place.odb
+	cd $(CLUSTER_ROOT) && echo 'read_db $(CLUSTER_BUILD)/place.odb; write_def $(CLUSTER_BUILD)/place.def' \
+	  | openroad -no_init -no_splash -exit
+	cd $(CLUSTER_ROOT) && PORT_ODB=$(CLUSTER_BUILD)/place.odb PORT_CELLS=$(CLUSTER_BUILD)/port_cells.txt \
+	  openroad -no_init -no_splash -exit flow/cluster/port_cells.tcl
+	$(PYTHON_EXE) $(CLUSTER_ROOT)/flow/cluster/port_picture.py $(CLUSTER_BUILD)/place.def \
+	  $(TILE_VIEWS)/tca_tile.lef $(CLUSTER_BUILD)/port_cells.txt $(CLUSTER_ROOT)/runs/tca_cluster_ports.png
 
 # EARLY SIGN-OFF
 # CI judges the synthesized netlist; a full build judges the placed database.

@@ -2,6 +2,13 @@ source flow/common/asap7_liberty.tcl
 source flow/cluster/views.tcl
 
 read_db $::env(CLUSTER_BUILD)/repair_shift_fast.odb
+
+# GLOBAL ROUTE
+# The repairs left the global routes of the nets that they changed out of date, so the block is routed globally
+# again as the global route stage routed it.
+source flow/cluster/route_layers.tcl
+pin_access
+global_route -congestion_iterations 10 -congestion_report_file $::env(CLUSTER_BUILD)/congestion_final.rpt -verbose
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE

@@ -9,7 +9,7 @@ source flow/common/parasitics_asap7.tcl
 # The result and request streams' port registers take every beat on their ready
 # input, which reaches all 131 of them through the skid buffer's hold
 # multiplexers. Placed freely, the result port sat 160 um from its pins. Each
-# port's registers, with the logic between them and their pins, get an area
+# port's registers, with the logic between them and their pins both ways, get an area
 # beside the pins: the result port east of SRAM 0 within the height of its
 # west-edge pins, and the request port between the spine's south edge and the
 # keep-out, over the channel where its pins enter. The placer's regions failed
@@ -52,6 +52,28 @@ proc port_cone {block port} {
   return [dict values $cone]
 }
 
+# Cells between the registers and the port's outputs.
+proc output_cone {block pattern} {
+  set cone {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} { lappend queue [$bterm getNet] }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $cone [$inst getName]] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+      dict set cone [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+      }
+    }
+  }
+  return [dict values $cone]
+}
+
 # The port's registers and the cells that drive their data pins.
 proc register_inputs {block pattern} {
   set cells {}
@@ -76,22 +98,24 @@ foreach blockage [$block getBlockages] {
 if {$keep_out_bottom eq ""} { error "stream ports: no placement blockage at the keep-out" }
 
 # Timing-driven placement resizes and buffers, so the cells are found again after it.
-proc port_members {block ready pattern} {
+proc port_members {block ready pattern outputs} {
   set members {}
   set cone [port_cone $block $ready]
   if {[llength $cone] > 600} { error "stream ports: the cone of $ready holds [llength $cone] cells" }
   set registers [register_inputs $block $pattern]
   if {[llength $registers] < 131} { error "stream ports: only [llength $registers] cells found for $pattern" }
-  foreach inst [concat $cone $registers] {
+  set driving [output_cone $block $outputs]
+  if {[llength $driving] > 200} { error "stream ports: the cone of $outputs holds [llength $driving] cells" }
+  foreach inst [concat $cone $registers $driving] {
     dict set members [$inst getName] $inst
   }
   return $members
 }
 
 set port_areas {}
-set port_streams {result res_ready u_res_arbiter.u_port.* request req_ready u_req_arbiter.u_port.*}
-foreach {name ready pattern} $port_streams {
-  set members [port_members $block $ready $pattern]
+set port_streams {result res_ready u_res_arbiter.u_port.* res_* request req_ready u_req_arbiter.u_port.* req_*}
+foreach {name ready pattern outputs} $port_streams {
+  set members [port_members $block $ready $pattern $outputs]
   set area 0.0
   dict for {member inst} $members {
     set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
@@ -124,10 +148,10 @@ global_placement -density 0.55 -timing_driven -pad_left 1 -pad_right 1
 
 # Each port's cells fill its area row by row, in the order of their placed
 # height and then their placed distance from the pins.
-foreach {name ready pattern} $port_streams {
+foreach {name ready pattern outputs} $port_streams {
   lassign [dict get $port_areas $name] x0 y0 x1 y1 blockage
   odb::dbBlockage_destroy $blockage
-  set cells [dict values [port_members $block $ready $pattern]]
+  set cells [dict values [port_members $block $ready $pattern $outputs]]
   set order [lsort -integer -index 1 [lmap inst $cells {
     lassign [$inst getLocation] x y
     list $inst [expr {$name eq "result" ? $y : $x}]

@@ -45,9 +45,10 @@ for properties in view.each_layer():
             properties.dither_pattern = 0
 
 # PICTURE
-# The spine's western half, where the result pins enter, and the middle, where the request pins enter.
+# The south-west of the die: the spine's western half, where the result pins enter, down to the south edge at the
+# middle, where the request pins enter.
 view.max_hier()
-bbox = top.dbbox()
-view.zoom_box(db.DBox(bbox.left, bbox.bottom, bbox.left + 0.6 * bbox.width(), bbox.top))
-view.save_image(image, 1600, 1200)
+die = layout.top_cell().dbbox()
+view.zoom_box(db.DBox(die.left, die.bottom, die.left + 0.58 * die.width(), die.bottom + 0.68 * die.height()))
+view.save_image(image, 1600, 1220)
 print(f"port picture: {counts['result']} result cells, {counts['request']} request cells, {counts['pin']} pin shapes")

@@ -15,10 +15,29 @@ source flow/cluster/route_layers.tcl
 set block [ord::get_db_block]
 
 # GLOBAL ROUTES
-# The guides that the database holds are taken up again, and every net is estimated from them.
-global_route -start_incremental
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
+# Each step routes the block globally afresh and repairs on that estimate. The incremental router stopped on the
+# first step's 7,821 hold buffers (GRT-0183, heap underflow in 3D maze routing), so no step routes incrementally; the
+# detailed route routes globally once more after the last one. The estimate is written out and read back over
+# placement estimates, so that only the nets which a repair changes fall back to placement estimates: with the global
+# router as the resizer's source, hold repair had not finished its first pass after 4 minutes.
+pin_access
+global_route -congestion_iterations 10 -congestion_report_file $build/congestion_repair_$step.rpt
+set spef $build/repair_$step.spef
+estimate_parasitics -global_routing -spef_file $spef
+
+# With several corners loaded, one file is written for each, named after it.
+proc route_parasitics {} {
+  global spef
+  estimate_parasitics -placement
+  if {[llength $::flow_corners] == 1} {
+    read_spef $spef
+    return
+  }
+  foreach corner $::flow_corners {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
+route_parasitics
 
 # CONSTRAINTS
 # Read after the parasitics, since the port budgets count from registers chosen by their clock arrival.
@@ -31,10 +50,12 @@ set_propagated_clock [all_clocks]
 # in either: func hold at FF up to 20.0 ps hopeful (median 4.4), func setup at SS pessimistic; shift setup at SS up
 # to 71.0 ps hopeful on the ready inputs (median 22.8), 39 ps of it in the clocks, since the group trees route 63 ps
 # faster than their estimate and the clock controller's branch, the port reference in shift, 24 ps; shift hold at
-# FF pessimistic but for one endpoint (3.7 ps). The repair takes those spreads as margins. In shift the ready and
+# FF pessimistic but for one endpoint (3.7 ps). The repair takes those spreads as margins, func hold at the 5% point
+# of its spread (16.3 ps) rather than its worst, which had 7,291 endpoints to repair; the routed database's
+# threshold-voltage swaps take up the rest. In shift the ready and
 # stream inputs are repaired against budgets tightened by the clock part alone, so that the other shift paths are
 # not sized against a spread that they do not have.
-set hold_margin [dict get {clock 0 func 20 shift_slow 10 shift_fast 10} $step]
+set hold_margin [dict get {clock 0 func 15 shift_slow 10 shift_fast 10} $step]
 set setup_margin [dict get {clock 0 func 0 shift_slow 10 shift_fast 0} $step]
 if {$mode eq "shift"} {
   foreach {ports budget} [list [get_ports {cmd_valid cmd_data* res_ready req_ready}] 450 [get_ports {rd*_valid rd*_data*}] 400] {
@@ -43,12 +64,15 @@ if {$mode eq "shift"} {
 }
 eco_report "$step before"
 
-eco_snapshot
-global_route -start_incremental
+# The resizer legalises each tie cell that it makes, which crashed (signal 8 in Opendp::pointOffMacro) until the
+# detailed placer had been set up in the session. Every cell is legal already, so none moves.
+detailed_placement
 
-# Hold cells go beside the register that they delay, so that the wire before them stays driven by its own driver
-# and the cells drive short wires. A cell whose loads are all registers or hold cells already moved is set at their
-# centre, from the register back along each chain.
+eco_snapshot
+
+# Hold cells go beside the register or macro pin that they delay, so that the wire before them stays driven by its
+# own driver and the cells drive short wires. A cell whose loads are all registers, macro pins or hold cells already
+# moved is set at their centre, from the register back along each chain.
 proc hold_cells_beside_registers {before} {
   set block [ord::get_db_block]
   set cells {}
@@ -71,7 +95,14 @@ proc hold_cells_beside_registers {before} {
       foreach iterm [$output getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
-        if {![[$load getMaster] isSequential] && ![dict exists $moved [$load getName]]} { set ready 0; break }
+        set master [$load getMaster]
+        if {![$master isSequential] && ![$master isBlock] && ![dict exists $moved [$load getName]]} { set ready 0; break }
+        if {[$master isBlock]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend xs $x
+          lappend ys $y
+          continue
+        }
         lassign [$load getLocation] x y
         lappend xs $x
         lappend ys $y
@@ -97,9 +128,12 @@ switch $step {
   clock {
     # TIE CELLS
     # One tie cell held the four group gates' test enables across the die.
+    # repair_tie_fanout leaves the estimator inconsistent (EST-0104 in the next buffer command) until the
+    # parasitics are set again.
     foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
       repair_tie_fanout -separation 1 $tie
     }
+    route_parasitics
 
     # CLOCK SLEW
     # A padding buffer that drives its leaf's flops directly can sit far from some of them. Such drivers move up a
@@ -148,7 +182,5 @@ switch $step {
 }
 
 eco_legalise
-global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_repair_$step.rpt
-estimate_parasitics -global_routing
-eco_report "$step after"
+eco_report "$step after, changed nets estimated"
 write_db $build/repair_$step.odb
