@@ -38,8 +38,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # The bit that the pulse captures into a chain's last flop is read in the shift
 # that follows. Its group's first shift edge comes at least 8 clk cycles after
-# the pulse (CAPTURE_TO_SHIFT, checked by the cluster testbench), and the tester
-# strobes 1.6 ns before that edge, so the bit has 6.4 ns. Six cycles less the
-# 0.5 ns output budget leave it 5.5 ns. Hold stays at the pulse.
+# the pulse, since scan_en may rise only in the cycle after the pulse's
+# (CAPTURE_TO_SHIFT, checked by the cluster testbench), and the tester strobes
+# 1.6 ns before that edge, so the bit has 6.4 ns. Six cycles less the 0.5 ns
+# output budget leave it 5.5 ns. Hold stays at the pulse.
 set_multicycle_path -setup 6 -to [get_ports scan_out*]
 set_multicycle_path -hold 5 -to [get_ports scan_out*]

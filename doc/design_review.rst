@@ -265,6 +265,58 @@ found by the runs named, not by a review, and none of them has had one yet.
      - ``signoff run`` electrical in ``make signoff`` at c846882: 0 pins over
        320 ps, tile pins included
 
+Review of the scan port changes
+-------------------------------
+
+The scan outputs' gating and capture timing and the stream port areas were
+reviewed by a reader who had only the statement of work and the changed files,
+by working the protocol through edge by edge. The rows below are the faults
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 28 33
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - Chain 32 starts with 75 flops lent by group 3, and chain 33 with 29
+       flops lent by a later group (c846882). The interface applies ``scan_in[32]`` on group
+       0's phase, valid 1.6 ns after a group 0 edge. The group 3 head flop
+       samples it 3 ns after that edge, a round ahead of a group 0 head, so a
+       tester that keeps the interface's timing sees the chain one stage
+       shorter than the chain order file. A tail lent by an earlier group
+       would leave its strobe after its first shift edge.
+     - high
+     - Open. The fix is to apply each top chain's ``scan_in`` on the phase of
+       its first register and strobe its ``scan_out`` on the phase of its
+       last, both taken from the chain order file, in the interface, the shift
+       constraints and the scan shift bench, whose ``scan_in`` changes 3.5 ns
+       after the group 0 edge and so hides the fault.
+     - none yet; ``make scan-sim`` passes with the bench's own timing
+   * - T2
+     - ``scan_en`` reaches every scan enable through logic alone. The protocol
+       let it rise right after the capture pulse at the pin, while the pulse
+       reaches the registers about 0.6 ns later at SS, so some registers
+       could shift instead of capturing.
+     - high
+     - ``scan_en`` must stay low until the ``clk`` edge after the capture
+       pulse, 1 ns after it at the pin, which is more than the clock
+       insertion delay plus hold. The earliest shift edge then comes 9 cycles
+       after the pulse.
+     - cluster scan_modes, which raises ``scan_en`` in the cycle after the
+       pulse's and checks at least 8 cycles to the first shift edge (9)
+   * - T3
+     - The flow's own chain file, ``build/tca_cluster/scan/chains.txt``,
+       numbers the top chains 0 to 3 rather than 32 to 35.
+     - low
+     - Open. The handed-off chain order file, walked on the final database,
+       numbers them by port, and ``make scan-sim`` reads the port names.
+     - none
+
 The model tests in this table pass under pytest. They were also seen to fail
 on a copy of the model with the plan's admission rule, where the 40-ID case
 counted 36. The bench, layout and IR figures are recorded in runs/ with the run

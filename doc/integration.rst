@@ -144,7 +144,9 @@ through a whole test, and ``scan_en`` changes only while it is high.
    settles and gives one capture pulse on all four groups at the sixth ``clk``
    edge after the last group 3 shift edge. ``scan_phase`` is high in the cycle
    of the capture pulse, which tells the tester when to start the next shift.
-   ``scan_en`` must stay low until then.
+   ``scan_en`` must stay low until the ``clk`` edge after the capture pulse,
+   because it reaches the scan enables through logic alone and the capture
+   edge reaches the registers one clock insertion delay after the pin.
 #. Time the scan data from ``scan_phase`` and not from the tester's own edge of
    ``scan_en``, because the synchronizer adds 2 to 3 cycles.
 

@@ -491,11 +491,16 @@ clocks a group while the internal scan enable is settling.
 * The capture pulse clocks all four groups at the sixth edge after the last
   group 3 shift edge. ``scan_phase`` is also high in the cycle of the capture
   pulse. The groups then stay unclocked until ``scan_en`` rises again.
-* A shift that starts in the cycle of the capture pulse has its first group 0
-  edge 8 cycles after the pulse, so the captured bits stay on ``scan_out`` for
-  at least 8 cycles before the first shift edge.
-* ``scan_en`` must stay low from its fall until the capture pulse, and
-  ``test_mode`` must stay high through the whole test.
+* A shift that starts as early as this allows has its first group 0 edge at
+  least 8 cycles after the capture pulse (9 in the cluster testbench), so the
+  captured bits stay on ``scan_out`` for at least 8 cycles before the first
+  shift edge.
+* ``scan_en`` must stay low from its fall until the ``clk`` edge after the
+  capture pulse, and ``test_mode`` must stay high through the whole test.
+  ``scan_en`` reaches the scan enables through logic alone, while the capture
+  edge reaches the registers one clock insertion delay after the pin, so a rise
+  in the cycle of the capture pulse could turn the capture into a shift at
+  some registers.
 
 Scan chain 8g+k is chain k of tile g followed by chain k of tile g+4. Chain
 32+g is the central logic of group g, with a few flops of other groups at its

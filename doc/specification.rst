@@ -566,7 +566,7 @@ this table.
      - not used, timed with the command budget
      - read in the next shift, at least 8 cycles after the pulse, so timed as
        6 cycles with the 0.5 ns output budget (the cluster testbench checks
-       the 8 cycles)
+       the 8 cycles with ``scan_en`` raised as early as the protocol allows)
 
 Scan chains
 ~~~~~~~~~~~
@@ -1278,7 +1278,8 @@ design review record that each run covers.
      - ``test_mode`` shift and capture sequencing, group clock rotation,
        ``scan_phase``, settling of 4 cycles around ``scan_en`` changes and
        pulses shorter than that, capture pulse, at least 8 cycles from the
-       capture pulse to the next shift edge (S3, S4)
+       capture pulse to the next shift edge with ``scan_en`` raised in the
+       cycle after the pulse's (S3, S4)
    * - cluster
      - scan_fill
      - random data on every ``scan_in`` bit for 4,000 shift cycles, one

@@ -2162,9 +2162,10 @@ module tca_cluster_tb;
     watch_phase(40, highs);
     check_rotation("shift after short scan_en pulses", highs, changed, 40);
 
-    // Shift started in the cycle of the capture pulse, the earliest a tester can
-    // read the captured bits. The scan output constraints of the capture mode
-    // take at least CAPTURE_TO_SHIFT cycles from the pulse to the first shift edge.
+    // Shift started as early as the protocol allows, in the cycle after the
+    // capture pulse's, the earliest a tester can read the captured bits. The
+    // scan output constraints of the capture mode take at least
+    // CAPTURE_TO_SHIFT cycles from the pulse to the first shift edge.
     while (!scan_phase) begin
       @(negedge clk);
     end
@@ -2174,6 +2175,7 @@ module tca_cluster_tb;
       @(negedge clk);
     end
     capture_cycle = cycle;
+    @(negedge clk);
     scan_en = 1'b1;
     watch_phase(40, highs);
     if (highs.size() == 0 || highs[0] - capture_cycle < CAPTURE_TO_SHIFT) begin

@@ -60,7 +60,7 @@ cluster_inputs_finish := $(CLUSTER_ROOT)/flow/cluster/finish.tcl $(CLUSTER_COMMO
 $(CLUSTER_STAMPS)/%.sha: cluster-stamp-force
 	@$(CLUSTER_ROOT)/scripts/stamp.sh $@ $(cluster_inputs_$*)
 
-.PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-repair cluster-route cluster-eco cluster-final cluster-gds cluster-report cluster-picture cluster-port-picture cluster-early
+.PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-repair cluster-route cluster-eco cluster-final cluster-gds cluster-report cluster-picture cluster-port-picture cluster-layout-picture cluster-early
 
 # TILE VIEWS
 # Each corner is written in a session of its own.
@@ -189,6 +189,10 @@ cluster-picture: $(CLUSTER_BUILD)/place.odb
 	  | openroad -no_init -no_splash -exit
 	$(PYTHON_EXE) $(CLUSTER_ROOT)/flow/cluster/picture.py $(CLUSTER_BUILD)/place.def \
 	  $(TILE_VIEWS)/tca_tile.lef $(CLUSTER_ROOT)/runs/tca_cluster_placed.png
+
+# The routed cluster from its GDS, M4 to M7 only.
+cluster-layout-picture: $(CLUSTER_BUILD)/final/6_final.gds
+	$(PYTHON_EXE) $(CLUSTER_ROOT)/flow/common/layout_picture.py $< $(CLUSTER_ROOT)/runs/tca_cluster_final.png 1200 M4,M5,M6,M7
 
 # The result and request ports with their ready cones, marked on the placed spine.
 cluster-port-picture: $(CLUSTER_BUILD)/place.odb

@@ -12,7 +12,10 @@ global_route -congestion_iterations 10 -congestion_report_file $::env(CLUSTER_BU
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(CLUSTER_BUILD)/route_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
+# The layers are given here too: after the global route's M8 in the same session, the router took M8 for 18 nets
+# beside the keep-out.
+detailed_route -output_drc $::env(CLUSTER_BUILD)/route_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1 \
+  -bottom_routing_layer M2 -top_routing_layer M7
 write_db $::env(CLUSTER_BUILD)/route.odb
 
 # PARASITICS

@@ -56,7 +56,13 @@ proc swap_paths {side corner step other_side other_corner} {
     foreach pin [lrange $pins 1 end] {
       if {[$pin is_top_level_port]} break
       set inst [[sta::sta_to_db_pin $pin] getInst]
-      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} break
+      if {[[$inst getMaster] isBlock]} break
+      # For hold the launching register may take a slower twin too, since a path from a register straight into a
+      # multiplexer leaves nothing else to slow where skew sets the miss.
+      if {[[$inst getMaster] isSequential]} {
+        if {$step < 0 && $inst ni $cells} { set cells [linsert $cells 0 $inst] }
+        break
+      }
       if {$inst ni $cells} { set cells [linsert $cells 0 $inst] }
     }
     foreach inst $cells {
@@ -66,8 +72,12 @@ proc swap_paths {side corner step other_side other_corner} {
       if {$new eq ""} continue
       set guard [expr {$other_corner in $::flow_corners}]
       if {$guard} { set before [sta::worst_slack -corner $other_corner -$other_side] }
+      # A register's own data pin has its own checks, so its swap must not leave the worst slack of this side lower.
+      set register [[$inst getMaster] isSequential]
+      if {$register} { set before_here [sta::worst_slack -corner $corner -$side] }
       replace_cell [$inst getName] $new
-      if {$guard && [sta::worst_slack -corner $other_corner -$other_side] < min($before, 0.0)} {
+      if {($guard && [sta::worst_slack -corner $other_corner -$other_side] < min($before, 0.0))
+          || ($register && [sta::worst_slack -corner $corner -$side] < $before_here)} {
         replace_cell [$inst getName] $old
         incr reverted
       } else {

@@ -167,6 +167,10 @@ for {set chain 0} {$chain < 36} {incr chain} {
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect $test_mode_net
   [$gate findITerm Y] connect $gated_net
+
+  # The chain's net keeps the port's name from synthesis, which the netlist writer would take for the port itself.
+  $chain_net rename "scan_chain_end_$chain"
+
   set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
   $gate setLocation [$pin xMin] [$pin yMin]
   $gate setPlacementStatus PLACED

@@ -13,32 +13,31 @@ times in `tca_cluster`.
 
 ## Status
 
-**The block is not signed off.** Release 1.0 is tagged `v1.0`. Its build
-inputs (RTL, constraints, flow, scripts and sign-off configurations) are
-identical to those of commit c846882, whose `make signoff` from a clean
-checkout (3 h 32 min at 12 threads; record in
-[runs/closure_3.rst](runs/closure_3.rst)) built the released databases and
-gives the figures below. The tagged commit differs from c846882 only in
-documents, records, `signoff/pending` and one bad input in `tests/cases/`.
-`make handoff` ran on those databases and read every view back.
+**The block is not signed off.** The tile ends in SIGNOFF PASS. The cluster
+is open in `slack` and in the project's flat timing, as listed below and in
+`signoff/pending`.
 
-The tile ends in SIGNOFF PASS. The cluster's only misses are two port paths in
-`slack`, each by less than 2.1 ps, and the project's flat timing (-8.8 ps at
-scan_out[26] in `func`). Each stays in `signoff/pending` with its best figure
-and cause after four rounds of fixes. At eff3bb2, whose build inputs are the same,
-`signoff run` on those databases reads SIGNOFF PASS for the tile and SIGNOFF OPEN for the cluster
-(28 checks passed, slack open), as recorded in
-[runs/closure_4.rst](runs/closure_4.rst).
+| release | commit | build inputs of | `tca_tile` | `tca_cluster` |
+|---|---|---|---|---|
+| 1.0 | f2dd36d | c846882 | SIGNOFF PASS | SIGNOFF OPEN (slack) |
 
-A fourth round at bba32a6 (record in [runs/closure_4.rst](runs/closure_4.rst))
-cleared the hold miss but left shift setup at -27.9 ps, so its ECO stage was
-taken back. Earlier rounds are in [runs/](runs/runs.rst). Cluster figures rest
-on the tile's views and on the SRAM's typical-only model, so they are
-estimates.
+Release 1.0's figures come from `make signoff` at c846882 from a clean
+checkout (record in [runs/closure_3.rst](runs/closure_3.rst) and
+[runs/closure_4.rst](runs/closure_4.rst)). Since then the cluster's flow and
+constraints have changed (record in [runs/closure_5.rst](runs/closure_5.rst)):
+the scan outputs are held low by `test_mode` and timed against the strobe that
+reads them, the result and request ports sit beside their pins, every repair
+comes before the one detailed route and only threshold-voltage swaps after it,
+and the tile's FF view carries early clock-to-output arrivals. `make signoff`
+has not yet run at these changes. The cluster column below comes from one
+build of the cluster at CLUSTER_COMMIT on the tile of c846882, whose build
+inputs the tile still has, judged by `signoff run` and the project's scripts on
+that build.
 
-RTL freeze is declared at commit 5b31079, the last change to `rtl/`. No run
-since has called for an RTL change. Later RTL changes need a reason from a
-report, a review or a failing test.
+Cluster figures rest on the tile's views and on the SRAM's typical-only model,
+so they are estimates. RTL freeze is declared at commit 5b31079, the last
+change to `rtl/`. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 | target | specification | measured at c846882 | run |
 |---|---|---|---|
