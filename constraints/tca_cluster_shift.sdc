@@ -29,9 +29,23 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN PORTS
-# Chain 8g+k (k = 0 to 7) and the top's chain 32+g shift on group g's clock.
+# Chain 8g+k (k = 0 to 7) shifts on group g's clock. A top chain starts and ends
+# on the clocks of its first and last registers, which are another group's
+# where flops were lent to balance it, and the tester applies and strobes it on
+# those phases (the chain order file gives them). Until the chains are stitched
+# its ports take its own group's clock.
+proc chain_end_clock {pins own} {
+  foreach pin $pins {
+    set cell [get_cells [get_full_name [$pin instance]]]
+    foreach clock [get_property [get_pins -of_objects $cell -filter "direction == input && is_clock"] clocks] {
+      if {[string match shift_clk* [get_name $clock]]} { return [get_name $clock] }
+    }
+  }
+  return $own
+}
+
 foreach group {0 1 2 3} {
-  set chains [list [expr {32 + $group}]]
+  set chains {}
   for {set k 0} {$k < 8} {incr k} {
     lappend chains [expr {8 * $group + $k}]
   }
@@ -42,4 +56,14 @@ foreach group {0 1 2 3} {
   set_input_delay {*}$scan_clock -min 0 $inputs
   set_output_delay {*}$scan_clock -max 1600 $outputs
   set_output_delay {*}$scan_clock -min 0 $outputs
+
+  set chain [expr {32 + $group}]
+  set input [get_ports "scan_in\[$chain\]"]
+  set output [get_ports "scan_out\[$chain\]"]
+  set head [chain_end_clock [get_fanout -from $input -endpoints_only -flat] shift_clk$group]
+  set tail [chain_end_clock [get_fanin -to $output -startpoints_only -flat] shift_clk$group]
+  set_input_delay {*}[at_mean_arrival $head] -max 1600 $input
+  set_input_delay {*}[at_mean_arrival $head] -min 0 $input
+  set_output_delay {*}[at_mean_arrival $tail] -max 1600 $output
+  set_output_delay {*}[at_mean_arrival $tail] -min 0 $output
 }

@@ -291,12 +291,15 @@ shown.
        shorter than the chain order file. A tail lent by an earlier group
        would leave its strobe after its first shift edge.
      - high
-     - Open. The fix is to apply each top chain's ``scan_in`` on the phase of
-       its first register and strobe its ``scan_out`` on the phase of its
-       last, both taken from the chain order file, in the interface, the shift
-       constraints and the scan shift bench, whose ``scan_in`` changes 3.5 ns
-       after the group 0 edge and so hides the fault.
-     - none yet; ``make scan-sim`` passes with the bench's own timing
+     - Each chain's ``scan_in`` is applied on the phase of its first register
+       and its ``scan_out`` strobed on the phase of its last, as the chain
+       order file gives them, in the interface, the shift constraints (which
+       find both registers by query) and the scan shift bench, which before
+       changed every ``scan_in`` 3.5 ns after the group 0 edge and so hid the
+       fault.
+     - ``make scan-sim``, which takes the phases from the chain order file and
+       fails on ``tests/cases/sim_scan_group_phase.py`` (chain 32 seen one
+       stage short)
    * - T2
      - ``scan_en`` reaches every scan enable through logic alone. The protocol
        let it rise right after the capture pulse at the pin, while the pulse

@@ -135,9 +135,12 @@ through a whole test, and ``scan_en`` changes only while it is high.
    Groups 0, 1, 2 and 3 then shift on consecutive ``clk`` edges, so each group
    shifts at 250 MHz.
 #. ``scan_phase`` is high in each ``clk`` cycle that begins with a group 0
-   shift edge. The tester applies and samples chains 8g+k and 32+g on the
-   phase of group g, g cycles after ``scan_phase``. ``scan_in`` and
-   ``scan_out`` have 1.6 ns against the shift clock of their group.
+   shift edge. The tester applies each chain's ``scan_in`` on the phase of its
+   first register and strobes its ``scan_out`` on the phase of its last, the
+   phase of group g coming g cycles after ``scan_phase``. For chains 8g+k both
+   are group g. Chains 32 to 35 may start or end on registers lent by another
+   group, and ``tca_cluster_chains.txt`` gives the clock of every stage.
+   ``scan_in`` and ``scan_out`` have 1.6 ns against those shift clocks.
 #. Capture. Lower ``scan_en`` in a ``scan_phase`` cycle, which ends shifting
    with the round that the cycle begins. A fall in any other cycle lets one
    more round shift. The cluster keeps every group off while the scan enable

@@ -94,7 +94,8 @@ registers:
 * every output, ``scan_phase`` included, is valid 0.5 ns before the next edge
   of ``clk``
 * in ``shift``, ``scan_in`` and ``scan_out`` have 1.6 ns against the shift clock
-  of their chain's group, and the tester reads ``scan_out`` only in this mode
+  of the chain's first and last register, and the tester reads ``scan_out``
+  only in this mode
 * in ``func`` and ``capture``, ``scan_in`` takes the command budget against
   ``clk``
 * every ``scan_out`` is gated by ``test_mode``, so it is low in ``func``
@@ -504,8 +505,12 @@ clocks a group while the internal scan enable is settling.
 
 Scan chain 8g+k is chain k of tile g followed by chain k of tile g+4. Chain
 32+g is the central logic of group g, with a few flops of other groups at its
-head or tail for balance. The ports of chains 8g+k and 32+g keep group g's
-phase. Scan data enters on
+head or tail for balance. A chain's ``scan_in`` is applied on the phase of
+its first register and its ``scan_out`` strobed on the phase of its last. For
+chains 8g+k both are group g; for chains 32+g the chain order file gives the
+clock of every stage. A tester that applied chain 32+g on group g's phase
+while its first register is a later group's would see the chain one stage
+short. Scan data enters on
 ``scan_in[c]`` and leaves on ``scan_out[c]``. The flops of the chains have
 inverting outputs, so the order and polarity of each chain are given in the
 chain order file that the flow writes.

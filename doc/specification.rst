@@ -543,8 +543,9 @@ flop, clock gate test enable and tile ``scan_en`` pin of the routed cluster,
 without case analysis, against that 4-cycle window (+1,352 ps setup at SS and
 +36.3 ps hold at FF on the first pass, flow at 348d738; not yet run on the
 cluster of record). The tester needs ``scan_phase``
-because the divided clocks are internal. It aligns ``scan_in`` and ``scan_out``
-of each chain to the phase of that chain's group.
+because the divided clocks are internal. It aligns each chain's ``scan_in`` to
+the phase of the chain's first register and its ``scan_out`` to the phase of
+its last, which the chain order file gives.
 
 The scan ports are observed as follows, and the constraints of each mode follow
 this table.
@@ -560,8 +561,8 @@ this table.
      - held low by ``test_mode`` (an AND gate that the flow puts before each
        output), so not timed
    * - ``shift``
-     - applied on the chain's group phase, 1.6 ns
-     - strobed on the chain's group phase, 1.6 ns
+     - applied on the phase of the chain's first register, 1.6 ns
+     - strobed on the phase of the chain's last register, 1.6 ns
    * - ``capture``
      - not used, timed with the command budget
      - read in the next shift, at least 8 cycles after the pulse, so timed as

@@ -72,6 +72,10 @@ module tca_cluster_scan_shift_tb;
   int phase;
   string sent [CHAINS];
   string seen [CHAINS];
+  string in_phases;
+  string out_phases;
+  int in_phase [CHAINS];
+  int out_phase [CHAINS];
 
   initial begin
     if (!$value$plusargs("shifts=%d", shifts)) begin
@@ -80,6 +84,22 @@ module tca_cluster_scan_shift_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+
+    // Each chain is applied on the phase of its first register and strobed on the phase of its last, as the chain
+    // order file gives them, one digit a chain from chain 0.
+    if (!$value$plusargs("in_phase=%s", in_phases) || !$value$plusargs("out_phase=%s", out_phases)
+        || in_phases.len() != CHAINS || out_phases.len() != CHAINS) begin
+      $display("BENCH FAIL: +in_phase and +out_phase must give %0d digits", CHAINS);
+      $finish;
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      in_phase[c] = in_phases[c] - "0";
+      out_phase[c] = out_phases[c] - "0";
+      if (in_phase[c] < 0 || in_phase[c] > 3 || out_phase[c] < 0 || out_phase[c] > 3) begin
+        $display("BENCH FAIL: chain %0d has phases %s and %s", c, in_phases.substr(c, c), out_phases.substr(c, c));
+        $finish;
+      end
     end
     void'($urandom(seed));
     for (int c = 0; c < CHAINS; c++) begin
@@ -108,9 +128,9 @@ module tca_cluster_scan_shift_tb;
     $display("first group 0 shift edge %0d cycles after scan_en rose", settle);
 
     // SHIFT
-    // Every group shifts once between two falling edges of the phase 3 cycle, in the order 0 to 3. Chains that
-    // pass from a later group to an earlier one through a lockup latch therefore move one stage per round, and a
-    // crossing the other way shows as a chain one stage short.
+    // Every group shifts once a round, in the order 0 to 3. Each chain's output is read and its next bit applied
+    // half a cycle after the edge of its phase, so chains that pass from a later group to an earlier one through a
+    // lockup latch move one stage per round, and a crossing the other way shows as a chain one stage short.
     phase = 0;
     for (int n = 0; n < shifts; ) begin
       if (scan_phase !== (phase == 0)) begin
@@ -119,12 +139,16 @@ module tca_cluster_scan_shift_tb;
           $display("scan_phase is %b in a phase %0d cycle of shift %0d", scan_phase, phase, n);
         end
       end
-      if (phase == 3) begin
-        for (int c = 0; c < CHAINS; c++) begin
+      for (int c = 0; c < CHAINS; c++) begin
+        if (out_phase[c] == phase) begin
           seen[c] = {seen[c], scan_out[c] === 1'b1 ? "1" : scan_out[c] === 1'b0 ? "0" : "x"};
+        end
+        if (in_phase[c] == phase) begin
           scan_in[c] = 1'($urandom);
           sent[c] = {sent[c], scan_in[c] ? "1" : "0"};
         end
+      end
+      if (phase == 3) begin
         n++;
       end
       phase = (phase + 1) % 4;

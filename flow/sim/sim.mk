@@ -8,6 +8,7 @@ SIM_TILE_NETLIST ?= $(SIM_ROOT)/build/tca_tile/final/6_final.v
 SIM_CLUSTER_NETLIST ?= $(SIM_ROOT)/build/tca_cluster/final/6_final.v
 SIM_TILE_CHAINS ?= $(SIM_ROOT)/build/tca_tile/scan_chains.txt
 SIM_CLUSTER_CHAINS ?= $(SIM_ROOT)/build/tca_cluster/scan/chains.txt
+SIM_CHAIN_ORDER ?= build/handoff/tca_cluster/tca_cluster_chains.txt
 SIM_CELLS := $(SIM_BUILD)/cells/asap7_cells.v
 
 SIM_PYTHON := cd $(SIM_ROOT) && python3
@@ -25,9 +26,10 @@ scan-sim-tile: $(SIM_CELLS)
 	$(SIM_PYTHON) scripts/sim/scan_shift.py --level tile --netlist $(SIM_TILE_NETLIST) --chains $(SIM_TILE_CHAINS) \
 		--cells $(SIM_CELLS) --work $(SIM_BUILD)/scan_tile --seed $(SIM_SEED) --threads $(SIM_THREADS)
 
-scan-sim-cluster: $(SIM_CELLS)
+# The cluster's chains are applied and strobed on the phases that the hand-off's chain order file gives.
+scan-sim-cluster: $(SIM_CELLS) $(SIM_CHAIN_ORDER)
 	$(SIM_PYTHON) scripts/sim/scan_shift.py --level cluster --netlist $(SIM_CLUSTER_NETLIST) --chains $(SIM_CLUSTER_CHAINS) \
-		--tile-netlist $(SIM_TILE_NETLIST) --tile-chains $(SIM_TILE_CHAINS) \
+		--tile-netlist $(SIM_TILE_NETLIST) --tile-chains $(SIM_TILE_CHAINS) --chain-order $(abspath $(SIM_CHAIN_ORDER)) \
 		--cells $(SIM_CELLS) --work $(SIM_BUILD)/scan_cluster --seed $(SIM_SEED) --threads $(SIM_THREADS)
 
 # FOUR-STATE RESET

@@ -17,6 +17,7 @@ parser.add_argument("--cells", required=True, help="cell library from cells.py")
 parser.add_argument("--sram-model", default="tb/fakeram_256x64.sv")
 parser.add_argument("--work", required=True)
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--chain-order", help="the cluster's chain order file from make handoff, for each chain's phases")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=3600)
 arguments = parser.parse_args()
@@ -86,6 +87,34 @@ else:
         expected[port] = (chain["length"], chain["inverted"])
     chain_count = 36
 
+    # PHASES
+    # A chain is applied on the shift clock of its first register and strobed on that of its last, which the
+    # chain order file gives for each stage.
+    if not arguments.chain_order or not os.path.exists(arguments.chain_order):
+        fail(f"the chain order file {arguments.chain_order} is missing")
+    clocks = {}
+    current = None
+    for number, line in enumerate(open(arguments.chain_order), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "chain" and len(words) == 8:
+            current = clocks.setdefault(int(words[1]), [])
+        elif words[0] in ("tile", "lockup"):
+            continue
+        elif len(words) == 4 and words[0].isdigit() and current is not None:
+            match = re.fullmatch(r"shift_clk([0-3])", words[2])
+            if not match:
+                fail(f"{arguments.chain_order}:{number}: stage clock {words[2]} is no shift clock")
+            current.append(match.group(1))
+        else:
+            fail(f"{arguments.chain_order}:{number}: unparsed line: {line.strip()}")
+    if sorted(clocks) != list(range(chain_count)) or not all(clocks.values()):
+        fail(f"{arguments.chain_order} does not give the stages of chains 0 to {chain_count - 1}")
+    in_phase = "".join(clocks[c][0] for c in range(chain_count))
+    out_phase = "".join(clocks[c][-1] for c in range(chain_count))
+    print(f"phases in {in_phase}, out {out_phase}")
+
 # BUILD
 version = simulator_version("scan shift")
 sources = [arguments.cells] + arguments.netlist
@@ -114,8 +143,10 @@ longest = max(length for length, _ in expected.values())
 shifts = 2 * longest + 64
 run_log = os.path.join(arguments.work, "run.log")
 start = time.time()
+phase_arguments = [f"+in_phase={in_phase}", f"+out_phase={out_phase}"] if arguments.level == "cluster" else []
 run_tool("scan shift", [os.path.join(arguments.work, "obj", f"V{bench}"), f"+shifts={shifts}", f"+seed={arguments.seed}",
-                        f"+verilator+seed+{arguments.seed}", "+verilator+rand+reset+2"], run_log, arguments.timeout)
+                        f"+verilator+seed+{arguments.seed}", "+verilator+rand+reset+2"] + phase_arguments,
+         run_log, arguments.timeout)
 run_seconds = time.time() - start
 
 # RECORDED STREAMS
