@@ -182,6 +182,37 @@ So no step routes incrementally, and the margin became the 5% point of the
 spread, which on the c846882 global route left 4,386 hold buffers and a hold
 WNS of +15.0 ps at FF on the estimate.
 
+Review of the scan port changes
+-------------------------------
+
+A reader with only the statement of work and the changed files worked the
+test protocol through edge by edge and showed three faults (doc/design_review,
+T1 to T3):
+
+* T1, high. Top chains start with flops lent by a later group (chain 32 with
+  75 of group 3's), so a tester applying ``scan_in[32]`` on group 0's phase,
+  as the interface said, would see the chain one stage short. The scan shift
+  bench hid it by changing every input 3.5 ns after the group 0 edge. Each
+  chain is now applied on the phase of its first register and strobed on the
+  phase of its last, taken from the chain order file, in the interface, the
+  shift constraints and the bench. On the c846882 netlists::
+
+     phases in 000000001111111122222222333333333323, out 000000001111111122222222333333330123
+     36 passed, 0 failed
+
+  and with chain 32 given its own group's phase (``tests/cases/sim_scan_group_phase.py``)::
+
+     chain 32: length 1936, true, FAIL (measured 1935 true)
+     35 passed, 1 failed
+
+* T2, high. ``scan_en`` reaches the scan enables through logic alone, and the
+  protocol let it rise right after the capture pulse at the pin, about 0.6 ns
+  before the pulse reaches the registers at SS. It must now stay low until the
+  ``clk`` edge after the capture pulse. The testbench raises it then and reads
+  9 cycles to the first shift edge (at least 8 required).
+* T3, low, open. The flow's own chain file numbers the top chains 0 to 3. The
+  hand-off's chain order file numbers them by port.
+
 Tile views against flat timing
 ------------------------------
 

@@ -2,20 +2,10 @@ source flow/common/asap7_liberty.tcl
 source flow/cluster/views.tcl
 
 read_db $::env(CLUSTER_BUILD)/repair_shift_fast.odb
-
-# GLOBAL ROUTE
-# The repairs left the global routes of the nets that they changed out of date, so the block is routed globally
-# again as the global route stage routed it.
-source flow/cluster/route_layers.tcl
-pin_access
-global_route -congestion_iterations 10 -congestion_report_file $::env(CLUSTER_BUILD)/congestion_final.rpt -verbose
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-# The layers are given here too: after the global route's M8 in the same session, the router took M8 for 18 nets
-# beside the keep-out.
-detailed_route -output_drc $::env(CLUSTER_BUILD)/route_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer M2 -top_routing_layer M7
+detailed_route -output_drc $::env(CLUSTER_BUILD)/route_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
 write_db $::env(CLUSTER_BUILD)/route.odb
 
 # PARASITICS

@@ -183,4 +183,14 @@ switch $step {
 
 eco_legalise
 eco_report "$step after, changed nets estimated"
+
+# GLOBAL ROUTE FOR THE DETAILED ROUTE
+# The repairs left the global routes of the nets that they changed out of date, so after the last step the block is
+# routed globally once more, and the detailed route reads the guides in a session of its own, as it reads the global
+# route stage's. Routed in the same session as its global route, the detailed router took M8 for 18 nets beside the
+# keep-out.
+if {$step eq "shift_fast"} {
+  pin_access
+  global_route -congestion_iterations 10 -congestion_report_file $build/congestion_final.rpt -verbose
+}
 write_db $build/repair_$step.odb
