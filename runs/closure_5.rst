@@ -230,6 +230,32 @@ registers) differed by 11.0 ps on the c846882 databases::
 
 The specification bounds the difference at 15 ps and lets flat timing decide.
 
+The cluster build of this round
+-------------------------------
+
+The cluster was built from global placement to GDS at this round's flow, on
+the tile of c846882 (the tile's build inputs are unchanged), in the build
+folder, stage by stage. Three faults of the new stages showed on the way and
+were fixed before the figures below:
+
+* The output gate left the chain's net with the port's name from synthesis,
+  and the netlist writer took that net for the port. The written netlist had
+  36 combinational loops and two drivers on each scan output, which
+  ``signoff run`` failed in structure, equiv and rtl. The place stage now
+  renames the chain's net. On this build the 36 nets were renamed on the
+  routed database by a one-time script before the finish stage, since the
+  layout does not change with a name.
+* Routed in the same session as its global route, the detailed router put 18
+  nets on M8 beside the keep-out (routing, top_layer). The last repair step
+  now routes globally, and the detailed route reads its guides in a session of
+  its own, as after the global route stage. ``detailed_route`` refuses layer
+  flags in this version (DRT-0509).
+* The first threshold-voltage step left five hold misses at FF of -5.9 ps
+  between two fetch registers of column 3, set by 75 ps of routed skew inside
+  the group, with a multiplexer between them that has no slower twin. Hold
+  swaps may now take the launching register too, guarded so that no other
+  endpoint of the same check gets worse.
+
 Hand-off
 --------
 

@@ -62,6 +62,13 @@ if {$mode eq "shift"} {
     set_input_delay {*}$outside -max [expr {$budget + 40}] $ports
   }
 }
+
+# The views hide the tiles' registers, so the port reference here is the mean over the top's registers, which lay
+# 11.5 ps after flat timing's on the first build of this flow, where flat timing read -7.3 ps of hold at SS on
+# scan_in[34]. In func every input is repaired for hold against the specification's bound on that difference.
+if {$mode eq "func"} {
+  set_input_delay {*}$outside -min -15 [get_ports {cmd_valid cmd_data* res_ready req_ready rd*_valid rd*_data* scan_in*}]
+}
 eco_report "$step before"
 
 # The resizer legalises each tie cell that it makes, which crashed (signal 8 in Opendp::pointOffMacro) until the
@@ -138,7 +145,9 @@ switch $step {
     # CLOCK SLEW
     # A padding buffer that drives its leaf's flops directly can sit far from some of them. Such drivers move up a
     # size until every clock pin they drive is within 50 ps at the slow corner (the limit is 60 ps at the typical one).
-    set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    # The ladder keeps each driver's threshold voltage. A wire buffer of repair, BUFx6f in SLVT, once drove a leaf
+    # flop 76 um away at 63.5 ps of slew at TT and was passed over while the ladder named LVT masters alone.
+    set sizes {BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f}
     for {set round 0} {$round < 3} {incr round} {
       set drivers {}
       foreach pin [sta::all_registers -clock_pins] {
@@ -149,9 +158,10 @@ switch $step {
       }
       set resized 0
       dict for {name inst} $drivers {
-        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_(?:L|R|SL))$} [[$inst getMaster] getName] -> size flavour]} continue
+        set index [lsearch -exact $sizes $size]
         if {$index < 0 || $index == [llength $sizes] - 1} continue
-        replace_cell $name [lindex $sizes $index+1]
+        replace_cell $name [lindex $sizes $index+1]_$flavour
         incr resized
       }
       puts "repair: clock slew round $round, [dict size $drivers] drivers of clock pins over 50 ps, $resized resized"
