@@ -256,6 +256,83 @@ were fixed before the figures below:
   swaps may now take the launching register too, guarded so that no other
   endpoint of the same check gets worse.
 
+Figures of the cluster build
+----------------------------
+
+``signoff run`` at 69496fc, with the tile's own run beside it::
+
+   SIGNOFF PASS tca_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   OPEN  clocks       24 of 27 items passed
+         fail slew/func/TT: 63.45 ps (at most 60), u_column_3.res_probes_q[3]$_SDFF_PP0_/CLK; 1 of 7798 pins over
+   FAIL  record       13 of 19 items passed
+   SIGNOFF FAIL tca_cluster (not signed off): 28 passed; failed: record; open: clocks
+
+``record`` failed on the figures that this round changes (cell area
+6,843.1 um2, 154.9 mW, 18 multicycles), which ``runs/signoff.csv`` now holds.
+The slew miss is a wire buffer that repair put on one leaf net, a BUFx6f in
+SLVT driving 19 fF over 76 um, which the clock-slew step passed over because
+its size ladder named LVT masters only. The ladder now keeps each driver's
+flavour, and this is not yet built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - c846882 (release 1.0)
+     - this build
+   * - hold at FF, func and capture
+     - -0.6 ps, 1 endpoint
+     - +0.2 ps
+   * - setup at SS, shift
+     - -2.0 ps, 1 endpoint
+     - 0.0 ps (latches); flops +3.0 ps flat
+   * - setup at SS at flops and ports, func (flat)
+     - -8.8 ps (scan_out[26])
+     - +23.2 ps
+   * - flat hold at FF / at SS
+     - -0.4 ps / not judged
+     - +1.2 ps / **-7.3 ps** (scan_in[34], func and capture)
+   * - clock slew, worst pin at TT
+     - 44.6 ps
+     - **63.45 ps**
+   * - port-register skew
+     - 37.2 ps
+     - 40.6 ps
+   * - group skew at SS
+     - 50.0 / 54.9 / 46.5 / 76.1 ps
+     - 47.9 / 44.5 / 59.2 / 84.3 ps
+   * - clock latency (mean, SS)
+     - 0.539 ns
+     - 0.615 ns
+   * - cell area, power
+     - 6,039.9 um2, 149.5 mW
+     - 6,843.1 um2, 154.9 mW
+   * - IR, func worst rail / shift with the tile's share
+     - 1.24% / 0.92%
+     - 1.26% / 1.45%
+   * - SLVT share
+     - 3.94%
+     - 3.30%
+
+Flat timing's hold miss at SS is the port reference: the views count the
+budgets from the top's registers, 11.5 ps after flat timing's mean over all
+registers, so an input's hold that the views pass by 4 ps misses flat by
+7.3 ps. The repair stage now repairs every func input for hold 15 ps past its
+budget, the specification's bound on that difference; not yet built. The
+clock latency rose by 76 ps because group 3's tree now reaches the result port
+at the west end and the balance pads every leaf to the latest.
+
+These project scripts ran on this build and passed: scan shift 36 of 36 on
+the chain order file's phases, BIST 12 of 12, group clocks, settling
+(+1,167.6 ps setup, +83.3 ps hold), ``shift`` IR, and the floorplan and chain
+check, after its tracer was allowed 16 buffers in a row, since a tile's chain
+output now crosses the die through repeaters and hold buffers (it had stopped
+at 6). Each bad input of ``phys-cases`` failed as expected,
+``phys_cluster_ungate_scan_out`` included. ``ir-cases``,
+``power-sources-case``, ``floorplan-picture-case``, the IR maps and
+``make handoff`` had not finished on this build when this record was written,
+and their figures are not claimed here.
+
 Hand-off
 --------
 

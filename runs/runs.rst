@@ -220,6 +220,16 @@ are estimates.
      - DRC pass
      - tile SIGNOFF PASS, cluster SIGNOFF OPEN (slack only, 28 passed)
      - closure_4.rst
+   * - cluster build at b2ff1a3's flow on the c846882 tile, judged at 69496fc (ports beside their pins, repairs before the one detailed route, scan outputs gated)
+     - cluster
+     - GDS, full sign-off with DRC, every script
+     - 0.0 / 0.0 (latches); flops +23.2 / +3.0 flat
+     - 0
+     - +0.2 (FF); flat -7.3 at SS
+     - 0
+     - 0 (router), DRC pass
+     - 6,843.1 um2; 4,506 hold cells in func, 979 in shift; clock slew 63.45 ps on one pin; SIGNOFF FAIL (record) with clocks open
+     - closure_5.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and

@@ -543,7 +543,9 @@ proc trace_chains {block ports macro_lengths visited_name check_groups} {
 
 # The next stage on a chain: a scan flop, a lockup latch or a chain macro whose
 # scan input is on the net, the chain's output port, or a fault. Buffers and
-# inverters that repair put on the chain are passed through.
+# inverters that repair put on the chain are passed through, up to 16 in a row:
+# a tile's chain output crosses the die to the west edge through repeaters and
+# hold buffers.
 proc next_stage {net scan_out {depth 0}} {
   if {$net eq "NULL"} { return [list fault "an unconnected output"] }
   set found {}
@@ -558,7 +560,7 @@ proc next_stage {net scan_out {depth 0}} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {$gate_master ne "" && [string match $gate_master $master] && $depth < 6 && [gated_by $inst $iterm $gate_port]} {
+    if {$gate_master ne "" && [string match $gate_master $master] && $depth < 16 && [gated_by $inst $iterm $gate_port]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           set stage [next_stage [$output getNet] $scan_out [expr {$depth + 1}]]
@@ -571,7 +573,7 @@ proc next_stage {net scan_out {depth 0}} {
       lappend found [list latch $inst]
     } elseif {[llength $chain_macro] && $master eq [lindex $chain_macro 0] && [regexp "^[lindex $chain_macro 1]\\\[\[0-9\]+\\\]\$" $pin]} {
       lappend found [list macro $iterm]
-    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 6} {
+    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 16} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           set stage [next_stage [$output getNet] $scan_out [expr {$depth + 1}]]

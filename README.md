@@ -14,8 +14,8 @@ times in `tca_cluster`.
 ## Status
 
 **The block is not signed off.** The tile ends in SIGNOFF PASS. The cluster
-is open in `slack` and in the project's flat timing, as listed below and in
-`signoff/pending`.
+is open in `clocks` (one pin's slew) and in the project's flat timing, as
+listed below and in `signoff/pending`.
 
 | release | commit | build inputs of | `tca_tile` | `tca_cluster` |
 |---|---|---|---|---|
@@ -30,76 +30,82 @@ reads them, the result and request ports sit beside their pins, every repair
 comes before the one detailed route and only threshold-voltage swaps after it,
 and the tile's FF view carries early clock-to-output arrivals. `make signoff`
 has not yet run at these changes. The cluster column below comes from one
-build of the cluster at CLUSTER_COMMIT on the tile of c846882, whose build
-inputs the tile still has, judged by `signoff run` and the project's scripts on
-that build.
+build of the cluster, stage by stage, with the flow of b2ff1a3 on the tile of
+c846882, whose build inputs the tile still has, judged by `signoff run` and the
+project's scripts at 69496fc. There `signoff run` reads SIGNOFF PASS for the
+tile (28 checks) and SIGNOFF FAIL for the cluster: 28 checks passed, `clocks`
+open on one pin's slew, and `record` failed because `runs/signoff.csv` still
+held release 1.0's figures, which this build's now replace. Every slack item
+passes, the two port paths of release 1.0 included.
 
 Cluster figures rest on the tile's views and on the SRAM's typical-only model,
 so they are estimates. RTL freeze is declared at commit 5b31079, the last
 change to `rtl/`. Later RTL changes need a reason from a report, a review or a
 failing test.
 
-| target | specification | measured at c846882 | run |
-|---|---|---|---|
-| probe rate, lowest tile | at least 3,000 per 1,000 cycles | 3,149 (tile bench), 3,143 (cluster bench) | `signoff run`, bench |
-| tile port to count update | at most 8 cycles | 7 | tile bench, run latency |
-| tile setup at SS, func / shift / capture | clean; margin at least +15.3 ps | +16.5 / +2,926.5 / +16.5 ps | `signoff run signoff/tca_tile.toml`, SIGNOFF PASS |
-| tile hold, worst corner (all modes) | clean; margin at least +9.6 ps | +13.6 ps (FF) | same |
-| tile slew, DRC, LVS, IR | clean; IR 0.4% | 0 pins over; pass / pass; 0.33% | same |
-| tile outline and utilization | at most 9,550 um2; 54% +/- 2 | 97.2 um square (9,447.8 um2); 54.9% final | `signoff run`, goals; `make tile-check-final` |
-| cluster setup at SS, func / shift | clean | 0.0 ps / **-2.0 ps**, 1 endpoint (res_ready) | `signoff run signoff/tca_cluster.toml` |
-| cluster hold, worst corner | clean | **-0.6 ps** at FF, 1 endpoint (rd5_data[121]) | same |
-| cluster slew and ports | within 320 ps, every port buffered | 0 pins over, tile pins included | same, electrical |
-| port-register skew, clock slew | within 50 ps of the mean; 60 ps at TT | 37.2 ps at SS; worst clock pin 44.6 ps | same, clocks |
-| cluster DRC and LVS | no class beyond a stock block's | DRC pass, LVS pass, router 0 violations | same, drc, lvs, routing |
-| cluster outline | at most 121,000 um2 | 428.8 x 279.4 um (119,806.7 um2), channels 8.19 um at most (limit 12) | same, goals; `make cluster-check` |
-| read streams | over the south tiles on M7 | every rd pin under its own south tile; M7 wiring over the tiles in the layout picture | `make cluster-check`, runs/tca_cluster_final.png |
-| keep-out 30 x 30 um | no cells, no signal wire below M7 | 0 cells, 0 nets on M6 or below inside | `make cluster-check` |
-| group skew / separation in shift | under 100 ps / at least 0.8 ns | 50.0 / 54.9 / 46.5 / 76.1 ps at SS on midway arrivals; 866 ps or more | `make group-clocks` |
-| flat timing, both levels | clean | setup **-8.8 ps** at SS (scan_out[26], func and capture), **-2.0 ps** in shift; hold **-0.4 ps** at FF | `make flat-timing` |
-| scan-enable settling | within 4 cycles | +1,265.8 ps setup at SS, +112.4 ps hold at FF | `make se-settling` |
-| scan chains | 8 a tile, 4 at the top, within 5% | tile 742 to 743; top 1,935 to 1,936 (0.05%); every chain shifts in simulation (8 and 36) | `make cluster-check`, `make scan-sim` |
-| static IR, func | 0.4% tile, 2.0% top | 0.33% (tile); 1.14% VDD, 1.24% VSS (cluster, 149.4 mW); `shift` 0.92% / 0.86% | `signoff run`, ir |
-| BIST on the final netlist | first failing address of each macro | 12 of 12 | `make bist-sim` |
-| SLVT share | at most 28% | 8.05% (tile), 3.94% (cluster) | `make tile-check-final cluster-check` |
-| coverage, lines / branches | at least 90% | tile 100% / 99.35%, cluster 100% / 99.67% | `signoff run`, coverage |
-| mutants, all / control | 26 of 30, 14 of 20 | tile 28 / 19, cluster 30 / 20; tile 18, 23 and 103 proved equivalent | `signoff run`, mutants; `make formal` |
+The tile column comes from `make signoff` at c846882 and, for this round,
+from `signoff run` on the same tile database. The cluster columns give release
+1.0 (`make signoff` at c846882) and this round's cluster build (flow at
+b2ff1a3, judged at 69496fc).
+
+| target | specification | release 1.0 (c846882) | this round's cluster build | run |
+|---|---|---|---|---|
+| probe rate, lowest tile | at least 3,000 per 1,000 cycles | 3,149 (tile bench), 3,143 (cluster bench) | 3,143 (cluster bench) | `signoff run`, bench |
+| tile port to count update | at most 8 cycles | 7 | (tile unchanged) | tile bench, run latency |
+| tile setup at SS, func / shift / capture | clean; margin at least +15.3 ps | +16.5 / +2,926.5 / +16.5 ps | SIGNOFF PASS again, same database | `signoff run signoff/tca_tile.toml` |
+| tile hold, worst corner (all modes) | clean; margin at least +9.6 ps | +13.6 ps (FF) | same | same |
+| tile slew, DRC, LVS, IR | clean; IR 0.4% | 0 pins over; pass / pass; 0.33% | same | same |
+| tile outline and utilization | at most 9,550 um2; 54% +/- 2 | 97.2 um square (9,447.8 um2); 54.9% final | same | `signoff run`, goals; `make tile-check-final` |
+| cluster setup at SS, func / shift / capture | clean | 0.0 ps (latch borrowing) / **-2.0 ps** / 0.0 ps | 0.0 ps in every mode, set by lockup latches that borrow; at flops and ports flat timing reads +23.2 / +3.0 / +23.2 ps | `signoff run signoff/tca_cluster.toml`, slack |
+| cluster hold, worst corner | clean | **-0.6 ps** at FF (rd5_data[121]) | +0.2 ps at FF in func and capture, +1.2 ps in shift | same |
+| cluster slew and ports | within 320 ps, every port buffered | 0 pins over | 0 pins over | same, electrical |
+| port-register skew, clock slew | within 50 ps of the mean; 60 ps at TT | 37.2 ps; 44.6 ps | 40.6 ps; **63.45 ps** at TT on one pin (u_column_3.res_probes_q[3]) | same, clocks |
+| cluster DRC and LVS | no class beyond a stock block's | pass, pass, router 0 | pass, pass, router 0 | same, drc, lvs, routing |
+| cluster outline | at most 121,000 um2 | 428.8 x 279.4 um, channels 8.19 um at most (limit 12) | same | same, goals; `make cluster-check` |
+| read streams | over the south tiles on M7 | every rd pin under its own south tile | same | `make cluster-check`, runs/tca_cluster_final.png |
+| keep-out 30 x 30 um | no cells, no signal wire below M7 | 0 cells, 0 nets | 0 cells, 0 nets | `make cluster-check` |
+| group skew / separation in shift | under 100 ps / at least 0.8 ns | 50.0 / 54.9 / 46.5 / 76.1 ps; 866 ps or more | 47.9 / 44.5 / 59.2 / 84.3 ps; 845 ps or more | `make group-clocks` |
+| flat timing, both levels | clean, every mode and corner | setup **-8.8 ps** (scan_out[26]), **-2.0 ps** in shift; hold **-0.4 ps** at FF | setup clean (flops +23.2 ps in func at SS); hold **-7.3 ps** at SS in func and capture (scan_in[34]), +1.2 ps at FF | `make flat-timing` |
+| scan-enable settling | within 4 cycles | +1,265.8 ps setup, +112.4 ps hold | +1,167.6 ps setup at SS, +83.3 ps hold at FF | `make se-settling` |
+| scan chains | 8 a tile, 4 at the top, within 5% | tile 742 to 743; top 1,935 to 1,936; 8 and 36 shift | top 1,935 to 1,936 (0.05%); 36 of 36 shift on the phases of the chain order file | `make cluster-check`, `make scan-sim` |
+| static IR, func | 0.4% tile, 2.0% top | 0.33% (tile); 1.14% VDD, 1.24% VSS | 1.26% worst rail (154.9 mW); `shift` 1.45% / 1.13% with the tile's share | `signoff run`, ir; `make ir-shift` |
+| BIST on the final netlist | first failing address of each macro | 12 of 12 | 12 of 12 | `make bist-sim` |
+| SLVT share | at most 28% | 8.05% (tile), 3.94% (cluster) | 3.30% (cluster) | `make cluster-check` |
+| coverage, lines / branches | at least 90% | tile 100% / 99.35%, cluster 100% / 99.67% | cluster 100% / 99.67% | `signoff run`, coverage |
+| mutants, all / control | 26 of 30, 14 of 20 | tile 28 / 19, cluster 30 / 20; tile 18, 23 and 103 proved equivalent | cluster pass | `signoff run`, mutants; `make formal` |
 
 ## Closed and open
 
-Closed at this commit:
+Closed:
 
 - specification, interface and integration notes, and the design review record
-  in [doc/](doc/), checked against the RTL; the reference model and its tests
+  in [doc/](doc/); the reference model and its tests
 - the RTL of both levels at full size, frozen at 5b31079
-- both benches, coverage above 90% at both levels, and the mutant check, all in
+- both benches, coverage above 90% at both levels and the mutant check, all in
   CI; a proof that tile mutants 18, 23 and 103 change no output (`make formal`)
-- the tile signed off in `make signoff`, its margins above the first pass's
-  (+16.5 ps setup, +13.6 ps hold)
-- `make signoff` as one command from a clean checkout, and `make handoff` on
-  its databases, read back in a fresh session
-- the cluster's clocks: group skew, separation, port-register skew and clock
-  slew within their limits, with data clock gates placed beside their trees
-  and padding buffers placed and sized by their sinks' spread
-- static IR with each bump fed along its whole pad
-- slew limits on every pin of the timing views, which the top now repairs to
-- the project's scripts, each seen failing on its case in `tests/cases/`
+- the tile signed off (+16.5 ps setup, +13.6 ps hold)
+- on this round's cluster build: setup and hold clean in every mode and corner
+  on the tile views, the two port paths of release 1.0 included; electrical,
+  DRC, LVS, routing, equivalence, IR, group skew and separation, chains
+- the scan outputs, held low by `test_mode` in mission mode and timed in
+  capture against the strobe that reads them; the scan ports of the top chains
+  on the phases of their first and last registers
+- the result and request ports beside their pins (runs/tca_cluster_ports.png)
+- every repair before the one detailed route, and only threshold-voltage swaps
+  after it
+- netlist simulations on a single-threaded Verilator model, with the simulator's
+  version in each run; one SPEF per level in the hand-off
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- cluster hold -0.6 ps at FF (rd5_data[121]) and shift setup -2.0 ps at SS
-  (res_ready), one endpoint each; the ECO's full reroute moves port nets by up
-  to 22 ps after their repair, and the res_ready fanout starts 160 um from its
-  pin; the next attempt keeps the fourth round's port hold margin and places
-  the request and result port registers beside their pins
-- flat timing -8.8 ps at scan_out[26] in `func` and `capture`, which the tile
-  views read as passing (a reference register about 4 ps apart and the
-  tile's output model)
-- the FF timing views carry the late clock-to-output arrival only, 7 to
-  10.5 ps optimistic for hold on the tile's registered outputs; the cluster's
-  ECO keeps a 15 ps hold margin and flat timing checks it
-- release 1.0 is tagged although the block is not signed off, with the
-  misses above
+- clock slew 63.45 ps at TT on one clock pin of this build (limit 60); the
+  repair stage's clock-slew ladder now covers its driver, not yet built
+- flat timing, hold -7.3 ps at SS on scan_in[34] in func and capture, which the
+  views pass because their port reference lies 11.5 ps after flat timing's; the
+  repair stage now repairs inputs against the specification's 15 ps bound on
+  that difference, not yet built
+- `make signoff` has not run at this round's flow, so no release carries it
+- the flow's own chain file numbers the top chains 0 to 3 (review finding T3)
 
 ## Use
 
@@ -122,6 +128,7 @@ synthesized cluster, and the floorplan and scan check. Other targets:
 | `make formal` | proofs that tile mutants 18, 23 and 103 change no output |
 | `make tile-check-final cluster-check` | floorplan, keep-out, SLVT, channel and chain targets on the final databases |
 | `make ir-shift ir-maps` | `shift` IR with random scan fill, IR maps of both modes |
+| `make cluster-port-picture cluster-layout-picture` | the stream ports on the placed spine, and the routed cluster, in `runs/` |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files, and a stage reruns when the content of its inputs changes.
