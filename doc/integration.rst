@@ -370,7 +370,9 @@ Open items
 ----------
 
 Each item below stands in ``signoff/pending`` or the README with its figure.
-The figures come from ``make signoff`` at c846882.
+Release 1.0 was built by ``make signoff`` at c846882. The figures below come
+from the fifth round's cluster build on that tile (flow at b2ff1a3, judged at
+69496fc), which no release carries yet.
 
 .. list-table::
    :header-rows: 1
@@ -378,22 +380,17 @@ The figures come from ``make signoff`` at c846882.
    * - item
      - figure
      - run
-   * - cluster hold
-     - -0.6 ps at FF, one endpoint, ``rd5_data[121]`` into its column read
-       register (before the ECO -23.1 ps, 453 endpoints)
-     - ``signoff run``, slack
-   * - cluster shift setup
-     - -2.0 ps at SS, one endpoint, ``res_ready`` into the result arbiter's
-       port register
-     - ``signoff run``, slack
+   * - clock slew
+     - 63.45 ps at TT on one register clock pin (limit 60)
+     - ``signoff run``, clocks
    * - flat timing
-     - setup -8.8 ps at SS on ``scan_out[26]`` (``func``, ``capture``), hold
-       -0.4 ps at FF on the hold path above
+     - hold -7.3 ps at SS on ``scan_in[34]`` in ``func`` and ``capture``,
+       which the views pass by about 4 ps
      - ``make flat-timing``
-   * - FF timing models
-     - late clock-to-output only, 7 to 10.5 ps optimistic for hold on the
-       tile's registered outputs
-     - flat timing against the views, third closure round
+   * - FF timing model of the cluster
+     - late clock-to-output only; the tile's FF model now carries the early
+       arrivals
+     - this note
    * - SRAM power and timing
      - assumed 3 mW and 0.5 mW, typical-only timing view
      - assumption
