@@ -36,8 +36,11 @@ set_false_path -hold -from [get_ports rst_n]
 # its ports take its own group's clock.
 proc chain_end_clock {pins own} {
   foreach pin $pins {
+    if {[$pin is_top_level_port]} continue
     set cell [get_cells [get_full_name [$pin instance]]]
-    foreach clock [get_property [get_pins -of_objects $cell -filter "direction == input && is_clock"] clocks] {
+    set clock_pins [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"]
+    if {![llength $clock_pins]} continue
+    foreach clock [get_property $clock_pins clocks] {
       if {[string match shift_clk* [get_name $clock]]} { return [get_name $clock] }
     }
   }
