@@ -328,15 +328,15 @@ the chain order file's phases, BIST 12 of 12, group clocks, settling
 check, after its tracer was allowed 16 buffers in a row, since a tile's chain
 output now crosses the die through repeaters and hold buffers (it had stopped
 at 6). Each bad input of ``phys-cases`` failed as expected,
-``phys_cluster_ungate_scan_out`` included. ``ir-cases``,
-``power-sources-case``, ``floorplan-picture-case``, the IR maps and
-``make handoff`` had not finished on this build when this record was written,
-and their figures are not claimed here.
+``phys_cluster_ungate_scan_out`` included, and so did those of ``ir-cases``,
+``power-sources-case`` and ``floorplan-picture-case``. The IR maps of both
+modes were drawn (runs/), and ``make handoff`` on this build wrote the views
+and read every one back in a fresh session.
 
 Hand-off
 --------
 
 The three SPEF files of each level were one extraction under three names. Each
 level now hands over one SPEF, and the integration notes say that every
-corner reads it. ``make handoff`` on the c846882 databases wrote 26 files and
+corner reads it. ``make handoff`` on the c846882 databases wrote 24 files and
 read them back.
