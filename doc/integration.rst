@@ -9,12 +9,14 @@ ports, fields, registers and ordering rules are those of the Drava-TCA
 interface, and its design is in the Drava-TCA specification. These notes give
 what the chip around it must do, and what is still open.
 
-The block is not signed off. Release 1.0 (tag ``v1.0``) hands it over with the
-misses listed. Both levels were built and judged by one ``make signoff`` from
-a clean checkout at c846882, whose build inputs the release keeps unchanged,
-and the hand-off views come from that run. The tile ends in SIGNOFF
-PASS. The cluster misses timing on two port paths, by 0.6 and 2.0 ps, which
-are listed under Open items with the rest. Every cluster figure rests on the
+The block is not signed off. Release 1.0 (commit f2dd36d) hands it over with
+the misses listed in its own notes. Both levels were built and judged by one
+``make signoff`` from a clean checkout at c846882, whose build inputs the
+release keeps unchanged, and the hand-off views come from that run. The tile
+ends in SIGNOFF PASS; the cluster missed timing on two port paths, by 0.6 and
+2.0 ps. Since then the cluster's flow and constraints have changed. A cluster
+built with them passes every timing item on the tile views and misses the
+items under Open items below; no release carries it yet. Every cluster figure rests on the
 tile's views and on the SRAM's typical-only model, so it is an estimate.
 
 Placement and pins
