@@ -32,7 +32,7 @@ PHYS_CLUSTER_SPEF ?= $(PHYS_ROOT)/build/tca_cluster/final/6_final.spef
 PHYS_FLAT_INPUTS :=
 endif
 
-.PHONY: tile-check-final cluster-check flat-timing group-clocks se-settling phys-cases
+.PHONY: tile-check-final cluster-check flat-timing group-clocks se-settling phys-cases port-reference
 
 # FLOORPLAN AND LAYOUT
 tile-check-final:
@@ -101,6 +101,17 @@ flat-timing: $(PHYS_FLAT_INPUTS)
 	exit $$status
 
 # GROUP CLOCKS
+# The port reference of each mode against the registers behind each input
+# stream, on the tile views at SS. It reports figures and judges nothing.
+port-reference:
+	cd $(PHYS_ROOT) && mkdir -p $(PHYS_BUILD) && for mode in func shift capture; do \
+	  log=$(PHYS_BUILD)/port_reference_$$mode.log; \
+	  FLOW_CORNERS=slow REFERENCE_MODE=$$mode REFERENCE_ODB=$(PHYS_CLUSTER_ODB) REFERENCE_SPEF=$(PHYS_CLUSTER_SPEF) \
+	    TILE_VIEWS=$(PHYS_TILE_VIEWS) $(PHYS_OPENROAD) scripts/port_reference.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; exit 1; }; \
+	  grep -h '^reference\|^stream\|^result' $$log; \
+	done
+
 group-clocks: $(PHYS_FLAT_INPUTS)
 	cd $(PHYS_ROOT) && mkdir -p $(PHYS_BUILD) && status=0; \
 	for corner in slow fast; do \

@@ -124,6 +124,7 @@ synthesized cluster, and the floorplan and scan check. Other targets:
 | `make tile-gds`, `make cluster-gds` | one level to GDS in `build/tca_tile/final/` or `build/tca_cluster/final/` |
 | `make handoff` | GDS, abstract, Liberty per corner, netlists, SPEF, SDC and chain order in `build/handoff/` |
 | `make scan-sim reset-sim bist-sim` | scan shift through every chain, four-state reset, BIST on the final netlist |
+| `make port-reference` | each mode's port reference against the mean clock arrival at the registers behind each input stream, at SS |
 | `make flat-timing group-clocks se-settling` | flat timing of both levels in every mode and corner, group skew and separation, scan-enable settling against its four-cycle window |
 | `make formal` | proofs that tile mutants 18, 23 and 103 change no output |
 | `make tile-check-final cluster-check` | floorplan, keep-out, SLVT, channel and chain targets on the final databases |
