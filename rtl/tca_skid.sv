@@ -25,7 +25,7 @@ module tca_skid #(
   assign accept = in_valid & ready_q;
   assign advance = ~out_valid | out_ready;
   assign out_load = advance;
-  assign spare_load = ready_q & ~advance;
+  assign spare_load = ready_q & out_valid;
   assign in_ready = ready_q;
 
   // CONTROL
@@ -52,6 +52,8 @@ module tca_skid #(
   // Plain enables here, not clock gates, because this buffer captures ports. A gated clock two levels
   // below clk samples a port that a testbench drives on the same edge after it has changed.
   // The data loads do not look at in_valid, so a late valid input fans out to the control flops only.
+  // The spare loads whenever it is empty behind a valid output, whether or not that output leaves, so that
+  // out_ready reaches the output register and the control flops but not the spare.
   logic keep_out;
   logic take_spare;
   logic take_in;
