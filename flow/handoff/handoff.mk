@@ -70,7 +70,7 @@ $(HANDOFF_TILE)/constraints/%: constraints/%
 	cp $< $@
 
 $(HANDOFF_TILE)/tca_tile_chains.txt: $(HANDOFF_TILE_FINAL)/6_final.odb scripts/handoff/chain_order.tcl
-	mkdir -p $(HANDOFF_OUT)/logs
+	mkdir -p $(HANDOFF_OUT)/logs $(@D)
 	CHAIN_ODB=$< CHAIN_OUT=$@ $(HANDOFF_OPENROAD) scripts/handoff/chain_order.tcl > $(HANDOFF_OUT)/logs/chains_tile.log 2>&1 \
 	  || (grep -h '^FAIL\|^chain order' $(HANDOFF_OUT)/logs/chains_tile.log; exit 1)
 	grep -h '^chain' $(HANDOFF_OUT)/logs/chains_tile.log
@@ -115,7 +115,7 @@ $(HANDOFF_CLUSTER)/constraints/%: constraints/%
 	cp $< $@
 
 $(HANDOFF_CLUSTER)/tca_cluster_chains.txt: $(HANDOFF_CLUSTER_FINAL)/6_final.odb $(HANDOFF_TILE)/tca_tile_chains.txt scripts/handoff/chain_order.tcl
-	mkdir -p $(HANDOFF_OUT)/logs
+	mkdir -p $(HANDOFF_OUT)/logs $(@D)
 	CHAIN_ODB=$< CHAIN_MACRO_ORDER=$(HANDOFF_TILE)/tca_tile_chains.txt CHAIN_OUT=$@ \
 	  $(HANDOFF_OPENROAD) scripts/handoff/chain_order.tcl > $(HANDOFF_OUT)/logs/chains_cluster.log 2>&1 \
 	  || (grep -h '^FAIL\|^chain order' $(HANDOFF_OUT)/logs/chains_cluster.log; exit 1)
