@@ -50,12 +50,12 @@ set_propagated_clock [all_clocks]
 # in either: func hold at FF up to 20.0 ps hopeful (median 4.4), func setup at SS pessimistic; shift setup at SS up
 # to 71.0 ps hopeful on the ready inputs (median 22.8), 39 ps of it in the clocks, since the group trees route 63 ps
 # faster than their estimate and the clock controller's branch, the port reference in shift, 24 ps; shift hold at
-# FF pessimistic but for one endpoint (3.7 ps). The repair takes those spreads as margins, func hold at the 5% point
-# of its spread (16.3 ps) rather than its worst, which had 7,291 endpoints to repair; the routed database's
-# threshold-voltage swaps take up the rest. In shift the ready and
+# FF pessimistic but for one endpoint (3.7 ps). The repair takes those spreads as margins, func hold at the worst of
+# its spread. At 15 ps, near its 5% point, the e690f49 build missed by 3.6 ps at FF on four column registers whose
+# path was RVT already, so that no threshold-voltage swap could slow it. In shift the ready and
 # stream inputs are repaired against budgets tightened by the clock part alone, so that the other shift paths are
 # not sized against a spread that they do not have.
-set hold_margin [dict get {clock 0 func 15 shift_slow 10 shift_fast 10} $step]
+set hold_margin [dict get {clock 0 func 20 shift_slow 10 shift_fast 10} $step]
 set setup_margin [dict get {clock 0 func 0 shift_slow 10 shift_fast 0} $step]
 if {$mode eq "shift"} {
   foreach {ports budget} [list [get_ports {cmd_valid cmd_data* res_ready req_ready}] 450 [get_ports {rd*_valid rd*_data*}] 400] {
@@ -167,6 +167,37 @@ switch $step {
       puts "repair: clock slew round $round, [dict size $drivers] drivers of clock pins over 50 ps, $resized resized"
       if {!$resized} break
     }
+
+    # A pin that is still over sits at the end of a long wire, where the wire and not its driver sets the edge. The
+    # ladder took the driver of u_column_3.res_probes_q[3], 78 um from its flop, to BUFx16f and the pin still read
+    # 64.7 ps at TT after the route. The pins of one net that are still over get a buffer of their own at their centre.
+    # The resizes leave the estimator inconsistent (EST-0104 in the next buffer command) until the parasitics are set
+    # again.
+    route_parasitics
+    set far {}
+    foreach pin [sta::all_registers -clock_pins] {
+      if {[get_property $pin slew_max_rise] <= 50.0} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      dict lappend far [[$iterm getNet] getName] $pin
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    dict for {net pins} $far {
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -buffer_name clock_slew_buffer_$split \
+        -net_name clock_slew_net_$split -location [list $x $y]
+      incr split
+    }
+    puts "repair: clock slew, [llength [concat {*}[dict values $far]]] clock pins on $split nets given a buffer beside them"
   }
   func {
     # DESIGN RULES AND TIMING
