@@ -86,12 +86,13 @@ proc clock_name {net} {
 # NEXT STAGE
 # The scan input that a net reaches: a scan flop's SI, a lockup latch's D, a
 # chain macro's scan input or the chain's output port. Port, repair and hold
-# buffers and inverters are passed through, as is the test_mode gate before each
-# scan output, and functional loads are left.
+# buffers and inverters are passed through, up to 16 in a row as in the floorplan
+# check, as is the test_mode gate before each scan output, and functional loads
+# are left. The hold repair of the func inputs put more than 8 on scan_in[35].
 proc next_stages {net inverted {depth 0}} {
   global scan_flop_master lockup_master chain_macro
   set found {}
-  if {$net eq "NULL" || $depth > 8} { return $found }
+  if {$net eq "NULL" || $depth > 16} { return $found }
   foreach bterm [$net getBTerms] {
     if {[string match {scan_out\[*\]} [$bterm getName]]} { lappend found [list port $bterm $inverted] }
   }
