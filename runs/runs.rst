@@ -230,6 +230,16 @@ are estimates.
      - 0 (router), DRC pass
      - 6,843.1 um2; 4,506 hold cells in func, 979 in shift; clock slew 63.45 ps on one pin; SIGNOFF FAIL (record) with clocks open
      - closure_5.rst
+   * - e690f49 ``make signoff`` from a clean checkout
+     - tile and cluster
+     - GDS, full sign-off with DRC, every script
+     - 0.0 (latches) / -14.8 (cluster), +16.5 (tile)
+     - 0
+     - -3.6 at FF (cluster), +13.6 (tile)
+     - 0
+     - 0 (router), DRC pass
+     - 6,895.6 um2; 5,349 hold cells in func, 736 in shift; clock slew 64.7 ps on one pin; tile SIGNOFF PASS, cluster SIGNOFF FAIL (slack) with clocks open
+     - closure_6.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and
