@@ -14,10 +14,11 @@ the misses listed in its own notes. Both levels were built and judged by one
 ``make signoff`` from a clean checkout at c846882, whose build inputs the
 release keeps unchanged, and the hand-off views come from that run. The tile
 ends in SIGNOFF PASS; the cluster missed timing on two port paths, by 0.6 and
-2.0 ps. Since then the cluster's flow and constraints have changed. A cluster
-built with them passes every timing item on the tile views and misses the
-items under Open items below; no release carries it yet. Every cluster figure rests on the
-tile's views and on the SRAM's typical-only model, so it is an estimate.
+2.0 ps. Since then the skid buffer, the cluster's flow and its constraints have
+changed. A cluster built with them at 52f1d10 misses one hold path by 0.15 ps
+and flat timing on one scan input, as under Open items below; no release
+carries it yet. Every cluster figure rests on the tile's views and on the
+SRAM's typical-only model, so it is an estimate.
 
 Placement and pins
 ------------------
@@ -373,8 +374,7 @@ Open items
 
 Each item below stands in ``signoff/pending`` or the README with its figure.
 Release 1.0 was built by ``make signoff`` at c846882. The figures below come
-from the fifth round's cluster build on that tile (flow at b2ff1a3, judged at
-69496fc), which no release carries yet.
+from the cluster build at 52f1d10 on that tile, which no release carries yet.
 
 .. list-table::
    :header-rows: 1
@@ -382,12 +382,12 @@ from the fifth round's cluster build on that tile (flow at b2ff1a3, judged at
    * - item
      - figure
      - run
-   * - clock slew
-     - 63.45 ps at TT on one register clock pin (limit 60)
-     - ``signoff run``, clocks
+   * - cluster hold at FF
+     - -0.15 ps on one register path in ``func`` and ``capture``
+     - ``signoff run``, slack
    * - flat timing
-     - hold -7.3 ps at SS on ``scan_in[34]`` in ``func`` and ``capture``,
-       which the views pass by about 4 ps
+     - setup -16.3 ps at SS on ``scan_in[27]`` in ``func`` and ``capture``,
+       which the views pass by 24.7 ps, and the hold path above
      - ``make flat-timing``
    * - FF timing model of the cluster
      - late clock-to-output only; the tile's FF model now carries the early

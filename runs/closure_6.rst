@@ -139,7 +139,74 @@ capture, and 14.9 ps before to 10.9 ps after it in shift:
      - -0.4, -2.3 ps
      - -13.1, -14.9 ps
 
-Every mode keeps its reference within 50 ps of the registers that capture the
-ports. Sign-off's port skew item on the e690f49 run agrees: the mean over the
+On the cluster build at 52f1d10 below, the same script reads a reference of
+600.1 ps in func and capture and 605.2 ps in shift, with every stream's mean
+within 16.8 ps and 11.7 ps of it. There res_ready and req_ready reach 67
+registers each, against 131 before the skid buffer's change. Every mode keeps its reference within 50 ps
+of the registers that capture the ports. Sign-off's port skew item on the e690f49 run agrees: the mean over the
 port registers is 604.6 ps at SS in func and capture, 598.7 to 608.2 ps for
 the four shift clocks, and no port register lies more than 39.2 ps from it.
+
+The cluster build at 52f1d10
+----------------------------
+
+The cluster was built again from synthesis to GDS with the skid buffer of
+61e114f and the repair of 52f1d10, on the tile of c846882 (its build inputs
+are unchanged), in the build folder with ``make cluster-gds``, and judged by
+``signoff run`` and the project's scripts at the same commit (chain order at
+e92f972). It is not a clean checkout, so no release carries it. The repair
+put 8,101 hold cells in func (5,349 at e690f49) and 386 in shift, and the
+clock step gave four clock pins of one net a buffer beside them. After the
+route the threshold-voltage step swapped 9 cells for shift setup and 2 for
+hold::
+
+   FAIL  slack        61 of 63 items passed
+         fail hold/func/FF: -0.000146 ns (at least 0), u_column_0.u_result_out.out_data[8]$_DFF_P_/QN to u_res_arbiter.g_source[0].u_source.out_data[8]$_DFF_P_/D; 1 of 17561 endpoints miss
+         fail hold/capture/FF: (the same path)
+   FAIL  clocks       27 of 28 items passed
+         fail pending/*: nothing fails under the pending row tca_cluster:clocks: remove the row
+
+Shift setup now passes at every corner, and so does every clock pin's slew, so
+the pending row of the clock slew is gone. The hold miss is 0.15 ps on one
+path whose data side is RVT already, behind four hold buffers, so no swap after
+the route can slow it.
+
+Flat timing passes shift at both corners and hold at SS, and misses in two
+places::
+
+   result func slow setup: WNS -16.3 ps, TNS -16.3 ps
+   result func fast hold: WNS -0.1 ps, TNS -0.1 ps
+
+The hold miss is sign-off's. The setup miss is scan_in[27], which crosses the
+die from the west edge to tile 3's first scan register with a 170 ps edge at
+the tile pin. Sign-off on the tile views passes the same path by +24.7 ps, so
+the views and the flat netlist differ by 41 ps here. The func constraints
+time scan_in with the command budget although the input is not used in func,
+and the specification lets flat timing decide. What part of the 41 ps is the
+edge at the tile pin, and what part the derates that the views leave out of
+the tile's own clock and data paths, is not yet taken apart.
+
+The project's scripts on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - 52f1d10
+   * - scan shift through every chain
+     - 36 of 36, on the phases of the chain order file
+   * - BIST on the final netlist
+     - 12 of 12
+   * - group skew at SS / separation
+     - 35.4 / 53.1 / 51.8 / 90.2 ps; 840.9 ps or more
+   * - scan-enable settling
+     - +1,071.1 ps setup (tile flops), +53.3 ps hold
+   * - floorplan and chain check
+     - pass; SLVT 3.12%, chains 1,935 to 1,936, keep-out clear
+   * - static IR, func (sign-off)
+     - 1.14% VDD, 1.26% VSS at 151.7 mW
+
+Group 3's skew rose from 79.3 to 90.2 ps, under the limit of 100 ps. Which
+registers set it was not looked at, and it leaves less room than before. ``record``
+failed on the power, 151.7 mW against 154.9 mW recorded, and
+``runs/signoff.csv`` now holds this build's figures.

@@ -240,6 +240,16 @@ are estimates.
      - 0 (router), DRC pass
      - 6,895.6 um2; 5,349 hold cells in func, 736 in shift; clock slew 64.7 ps on one pin; tile SIGNOFF PASS, cluster SIGNOFF FAIL (slack) with clocks open
      - closure_6.rst
+   * - cluster build at 52f1d10 (skid buffer's spare off the ready input, far clock pins buffered, func hold 20 ps past the budget) on the c846882 tile
+     - cluster
+     - GDS, full sign-off with DRC, every script
+     - 0.0 (latches) / 0.0; flat -16.3 at SS (scan_in[27])
+     - 0
+     - -0.15 at FF (one endpoint)
+     - 0
+     - 0 (router), DRC pass
+     - 6,710.0 um2; 8,101 hold cells in func, 386 in shift; clock slew 48.7 ps; SIGNOFF FAIL (slack, record on power)
+     - closure_6.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and
