@@ -203,8 +203,8 @@ The project's scripts on this build:
      - +1,071.1 ps setup (tile flops), +53.3 ps hold
    * - floorplan and chain check
      - pass; SLVT 3.12%, chains 1,935 to 1,936, keep-out clear
-   * - static IR, func (sign-off)
-     - 1.14% VDD, 1.26% VSS at 151.7 mW
+   * - static IR, func (sign-off) / shift with the tile's share
+     - 1.14% VDD, 1.26% VSS at 151.7 mW / 1.34% VDD, 1.12% VSS
 
 Group 3's skew rose from 79.3 to 90.2 ps, under the limit of 100 ps. Which
 registers set it was not looked at, and it leaves less room than before. ``record``

@@ -65,7 +65,7 @@ build inputs are those of c846882. The cluster columns give release 1.0
 | flat timing, both levels | clean, every mode and corner | setup **-8.8 ps** (scan_out[26]), **-2.0 ps** in shift; hold **-0.4 ps** at FF | setup **-16.3 ps** at SS in func and capture (scan_in[27]), shift clean; hold **-0.1 ps** at FF, +31.2 ps at SS | `make flat-timing` |
 | scan-enable settling | within 4 cycles | +1,265.8 ps setup, +112.4 ps hold | +1,071.1 ps setup at SS, +53.3 ps hold at FF | `make se-settling` |
 | scan chains | 8 a tile, 4 at the top, within 5% | tile 742 to 743; top 1,935 to 1,936; 8 and 36 shift | top 1,935 to 1,936 (0.05%); 36 of 36 shift on the phases of the chain order file | `make cluster-check`, `make scan-sim` |
-| static IR, func | 0.4% tile, 2.0% top | 0.33% (tile); 1.14% VDD, 1.24% VSS | 1.14% VDD, 1.26% VSS (151.7 mW); `shift` IRSHIFT | `signoff run`, ir; `make ir-shift` |
+| static IR, func | 0.4% tile, 2.0% top | 0.33% (tile); 1.14% VDD, 1.24% VSS | 1.14% VDD, 1.26% VSS (151.7 mW); `shift` 1.34% VDD, 1.12% VSS with the tile's share | `signoff run`, ir; `make ir-shift` |
 | BIST on the final netlist | first failing address of each macro | 12 of 12 | 12 of 12 | `make bist-sim` |
 | SLVT share | at most 28% | 8.05% (tile), 3.94% (cluster) | 3.12% (cluster) | `make cluster-check` |
 | coverage, lines / branches | at least 90% | tile 100% / 99.35%, cluster 100% / 99.67% | cluster 100% / 99.67% | `signoff run`, coverage |
