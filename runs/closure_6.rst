@@ -153,8 +153,8 @@ The cluster build at 52f1d10
 The cluster was built again from synthesis to GDS with the skid buffer of
 61e114f and the repair of 52f1d10, on the tile of c846882 (its build inputs
 are unchanged), in the build folder with ``make cluster-gds``, and judged by
-``signoff run`` and the project's scripts at the same commit (chain order at
-e92f972). It is not a clean checkout, so no release carries it. The repair
+``signoff run`` and the project's scripts at 8c3ea21, whose changes since
+52f1d10 (the chain tracer and records) touch no build input. It is not a clean checkout, so no release carries it. The repair
 put 8,101 hold cells in func (5,349 at e690f49) and 386 in shift, and the
 clock step gave four clock pins of one net a buffer beside them. After the
 route the threshold-voltage step swapped 9 cells for shift setup and 2 for

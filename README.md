@@ -33,7 +33,8 @@ The skid buffer, the repair stage and the chain tracer have changed since. The
 cluster column below comes from one build of the cluster at 52f1d10, made in
 the build folder with `make cluster-gds` on the tile of c846882, whose build
 inputs the tile still has, and judged by `signoff run` and the project's
-scripts at that commit. It is not a clean checkout, so no release carries it.
+scripts at 8c3ea21, whose changes since 52f1d10 touch no build input. It is
+not a clean checkout, so no release carries it.
 
 Cluster figures rest on the tile's views and on the SRAM's typical-only model,
 so they are estimates. RTL freeze is declared at commit 5b31079. Since then
