@@ -182,9 +182,15 @@ die from the west edge to tile 3's first scan register with a 170 ps edge at
 the tile pin. Sign-off on the tile views passes the same path by +24.7 ps, so
 the views and the flat netlist differ by 41 ps here. The func constraints
 time scan_in with the command budget although the input is not used in func,
-and the specification lets flat timing decide. What part of the 41 ps is the
-edge at the tile pin, and what part the derates that the views leave out of
-the tile's own clock and data paths, is not yet taken apart.
+and the specification lets flat timing decide. The tile's slow view gives
+scan_in[3] a scalar setup constraint (-131.2 ps rise, -138.7 ps fall), with no
+table over the input edge, written in a session that set an edge on ``clk``
+alone. Flat timing sees the tile's input buffer take 113 ps behind the 170 ps
+edge that the top brings to the pin. So the view holds the constraint of a
+sharp edge at a pin that receives a slow one. How much of the 41 ps that
+accounts for, against the derates that the view leaves out of the tile's own
+paths, was not measured. A fix would write the views with the edge that the
+top may bring, and hold the top's repair to that edge at the tile pins.
 
 The project's scripts on this build:
 

@@ -106,8 +106,9 @@ Open (each in `signoff/pending` with its figure and cause):
 - cluster hold -0.15 ps at FF in func and capture on one path whose data side
   is RVT already, so the threshold-voltage step after the route cannot slow it
 - flat timing, setup -16.3 ps at SS in func and capture on scan_in[27] into
-  tile 3, which the tile views pass by +24.7 ps; the 41 ps between them is not
-  yet taken apart
+  tile 3, which the tile views pass by +24.7 ps; the views' setup constraints
+  on tile inputs are scalars written for a sharp edge, and this pin receives a
+  170 ps one
 - the cluster build at 52f1d10 is not a clean checkout, and `make signoff` has
   not run at that commit, so no release carries it
 - the flow's own chain file numbers the top chains 0 to 3 (review finding T3)
