@@ -261,9 +261,10 @@ found by the runs named, not by a review, and none of them has had one yet.
      - The tile's timing views carried no max_transition, so a 490.6 ps edge
        into u_tile_3/scan_in[1] went unseen by the flow and sign-off.
      - medium
-     - 320 ps on every pin of the tile and cluster views.
+     - 320 ps on every output of the tile's views and 150 ps on every input,
+       the edge that the views' input constraints are written for.
      - ``signoff run`` electrical in ``make signoff`` at c846882: 0 pins over
-       320 ps, tile pins included
+       320 ps, tile pins included (before the 150 ps input limit)
 
 Review of the scan port changes
 -------------------------------

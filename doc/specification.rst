@@ -1124,6 +1124,14 @@ pass in every mode and at both corners, for setup and for hold.
 * Clock to output. The tile's FF view carries the early arrival of each output
   and edge, so it agrees with flat timing for hold. The SS and TT views carry
   the late arrival, so hold at SS through a tile output rests on flat timing.
+* Input constraints. ``write_timing_model`` ignores timing derates and takes
+  each data input with a sharp edge. The views' setup and hold constraints are
+  therefore measured in the view session with the 5% OCV of the cluster's
+  constraints, setup with a 150 ps edge at the input and hold with a sharp one,
+  and every tile input is limited to 150 ps, which the top's repair keeps. On
+  the 52f1d10 databases the old slow view passed scan_in[27] into tile 3 by
+  +24.7 ps where flat timing read -16.3 ps; the new view reads -16.3 ps on the
+  same databases.
 * Port reference. The cluster's port budgets count from the mean clock arrival
   at its registers on ``clk``. The views hide the tiles' registers, so the
   sign-off takes the mean over the top's registers alone, while flat timing

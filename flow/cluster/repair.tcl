@@ -50,12 +50,15 @@ set_propagated_clock [all_clocks]
 # in either: func hold at FF up to 20.0 ps hopeful (median 4.4), func setup at SS pessimistic; shift setup at SS up
 # to 71.0 ps hopeful on the ready inputs (median 22.8), 39 ps of it in the clocks, since the group trees route 63 ps
 # faster than their estimate and the clock controller's branch, the port reference in shift, 24 ps; shift hold at
-# FF pessimistic but for one endpoint (3.7 ps). The repair takes those spreads as margins, func hold at the worst of
-# its spread. At 15 ps, near its 5% point, the e690f49 build missed by 3.6 ps at FF on four column registers whose
-# path was RVT already, so that no threshold-voltage swap could slow it. In shift the ready and
+# FF pessimistic but for one endpoint (3.7 ps). The repair takes those spreads as margins. In shift the ready and
 # stream inputs are repaired against budgets tightened by the clock part alone, so that the other shift paths are
 # not sized against a spread that they do not have.
-set hold_margin [dict get {clock 0 func 20 shift_slow 10 shift_fast 10} $step]
+# Func hold at FF takes 30 ps. On the 52f1d10 databases the spread over the 11,870 endpoints within 40 ps read a
+# median of 0.1 ps, 10.7 ps at the 99th percentile and 27.4 ps at most, on a column 0 to result arbiter path whose
+# capture clock is 100 ps later than its launch: routed, the launch branch came 28 ps earlier than its estimate and
+# the capture branch only 14 ps, and the last hold cell's net 7 fF lighter. At 20 ps that path missed by 0.15 ps
+# with an RVT data path, which no threshold-voltage swap can slow.
+set hold_margin [dict get {clock 0 func 30 shift_slow 10 shift_fast 10} $step]
 set setup_margin [dict get {clock 0 func 0 shift_slow 10 shift_fast 0} $step]
 if {$mode eq "shift"} {
   foreach {ports budget} [list [get_ports {cmd_valid cmd_data* res_ready req_ready}] 450 [get_ports {rd*_valid rd*_data*}] 400] {
@@ -208,6 +211,12 @@ switch $step {
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
     hold_cells_beside_registers $before
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_vt_swap
+
+    # The step ended 2.5 ps short of its hold margin on the 52f1d10 build, after the setup sizing and the moves
+    # beside registers, so hold is repaired once more.
+    set before [names_now]
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+    hold_cells_beside_registers $before
   }
   shift_slow {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_vt_swap

@@ -35,16 +35,74 @@ write_timing_model -library_name tca_tile_$corner -cell_name tca_tile $views/tca
 
 # SLEW LIMIT
 # write_timing_model gives the pins no max_transition, and a library-wide default left the inputs unchecked in
-# OpenSTA, so the top left a 490 ps edge on a tile's scan input unseen. Every pin gets the kit's 320 ps.
+# OpenSTA, so the top left a 490 ps edge on a tile's scan input unseen. Outputs get the kit's 320 ps. Inputs get the
+# edge that their setup constraints below are written for, so the top's repair holds every tile input to it.
+set input_edge 150
 set handle [open $views/tca_tile_$corner.lib]
 set text [read $handle]
 close $handle
-set limited [regsub -all -line {^(\s*)(direction : (input|output);)$} $text "\\1\\2\n\\1max_transition : 320;" text]
+set limited [regsub -all -line {^(\s*)(direction : output;)$} $text "\\1\\2\n\\1max_transition : 320;" text]
+incr limited [regsub -all -line {^(\s*)(direction : input;)$} $text "\\1\\2\n\\1max_transition : $input_edge;" text]
 if {!$limited} { error "tile views: no pin direction in tca_tile_$corner.lib" }
+puts "tile views: max_transition on $limited pins and buses"
+
+# INPUT CONSTRAINTS WITH OCV AND THE TOP'S EDGE
+# write_timing_model ignores timing derates and takes each data input with a sharp edge, so the scalar setup of
+# scan_in[3] held for a 0 ps edge and no OCV, while flat timing, with the 5% OCV of the cluster's constraints and the
+# 170 ps edge that the top brought, came 41 ps later at SS. Each input's setup and hold constraints are therefore
+# measured here with that OCV, setup with the edge above, the slowest that the top may bring, and hold with a sharp
+# edge, the earliest arrival. An input arriving at the clock pin's own time gives setup = period - setup slack and
+# hold = -hold slack, for each data edge.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set data_inputs [lsearch -all -inline -not -exact [get_ports -filter "direction == input"] [get_ports clk]]
+set_input_delay 0 -clock clk $data_inputs
+set constraint {}
+foreach {check edge side} [list setup $input_edge max hold 0 min] {
+  set_input_transition $edge $data_inputs
+  foreach port $data_inputs {
+    foreach data {rise fall} {
+      set slack [get_property $port slack_${side}_$data]
+      # Unused bits and test_mode read an exact 0, not infinity. They have no constraint in the view.
+      if {[string match -nocase *inf* $slack] || $slack == 0.0} continue
+      dict set constraint [get_full_name $port] $check $data [expr {$check eq "setup" ? 1000.0 - $slack : -$slack}]
+    }
+  }
+}
+set lines {}
+set pin ""
+set check ""
+set data ""
+set replaced 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+    set data ""
+  } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+    set check [expr {$type in {setup_rising hold_rising} ? [lindex [split $type _] 0] : ""}]
+    set data ""
+  } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\((\S+)\)} $line -> data template]} {
+    if {$template ne "scalar"} { error "tile views: $check constraint at $pin is a table ($template)" }
+  } elseif {$data ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
+    if {![dict exists $constraint $pin $check $data]} { error "tile views: no $check slack for a $data edge at $pin" }
+    set line [format {%s%.5f%s} $head [dict get $constraint $pin $check $data] $tail]
+    set data ""
+    incr replaced
+  }
+  lappend lines $line
+}
+set text [join $lines \n]
+if {$replaced == 0} { error "tile views: no input constraint in tca_tile_$corner.lib" }
 set handle [open $views/tca_tile_$corner.lib w]
 puts -nonewline $handle $text
 close $handle
-puts "tile views: max_transition on $limited pins and buses"
+puts [format "tile views: %d input constraints with OCV, setup for a %d ps edge, hold for a sharp one; scan_in\[3\] setup %.1f ps" \
+  $replaced $input_edge [dict get $constraint scan_in\[3\] setup fall]]
+unset_input_delay $data_inputs
+set_input_transition 0 $data_inputs
+unset_timing_derate
 
 # EARLY ARRIVALS AT FF
 # write_timing_model gives each clock-to-output arc the late arrival only. The
