@@ -53,6 +53,12 @@ proc swap_paths {side corner step other_side other_corner} {
     # A path lists its pins from the endpoint back through the launching register into the clock tree.
     set endpoint [lindex $pins 0]
     set cells {}
+    # For hold the capturing register is tried last. Its slower twin has the smaller hold constraint (4.3 ps on
+    # u_res_arbiter's source registers at FF), and it is the only cell left on a path whose data side is RVT already.
+    if {$step < 0 && ![$endpoint is_top_level_port]} {
+      set capture [[sta::sta_to_db_pin $endpoint] getInst]
+      if {![[$capture getMaster] isBlock] && [[$capture getMaster] isSequential]} { lappend cells $capture }
+    }
     foreach pin [lrange $pins 1 end] {
       if {[$pin is_top_level_port]} break
       set inst [[sta::sta_to_db_pin $pin] getInst]

@@ -53,12 +53,12 @@ set_propagated_clock [all_clocks]
 # FF pessimistic but for one endpoint (3.7 ps). The repair takes those spreads as margins. In shift the ready and
 # stream inputs are repaired against budgets tightened by the clock part alone, so that the other shift paths are
 # not sized against a spread that they do not have.
-# Func hold at FF takes 30 ps. On the 52f1d10 databases the spread over the 11,870 endpoints within 40 ps read a
-# median of 0.1 ps, 10.7 ps at the 99th percentile and 27.4 ps at most, on a column 0 to result arbiter path whose
-# capture clock is 100 ps later than its launch: routed, the launch branch came 28 ps earlier than its estimate and
-# the capture branch only 14 ps, and the last hold cell's net 7 fF lighter. At 20 ps that path missed by 0.15 ps
-# with an RVT data path, which no threshold-voltage swap can slow.
-set hold_margin [dict get {clock 0 func 30 shift_slow 10 shift_fast 10} $step]
+# On the 52f1d10 databases the func hold spread over the 11,870 endpoints within 40 ps at FF read a median of 0.1 ps,
+# 10.7 ps at the 99th percentile and 27.4 ps at most, on a column 0 to result arbiter path whose capture clock is
+# 100 ps later than its launch. A 30 ps margin took more than 8,379 hold buffers and stopped the resizer at its buffer
+# limit, so the margin stays at 20 ps and the few paths past it are left to the capturing register's threshold-voltage
+# swap after the route (eco_vt.tcl).
+set hold_margin [dict get {clock 0 func 20 shift_slow 10 shift_fast 10} $step]
 set setup_margin [dict get {clock 0 func 0 shift_slow 10 shift_fast 0} $step]
 if {$mode eq "shift"} {
   foreach {ports budget} [list [get_ports {cmd_valid cmd_data* res_ready req_ready}] 450 [get_ports {rd*_valid rd*_data*}] 400] {
@@ -208,25 +208,25 @@ switch $step {
     # database, where a swap keeps every wire.
     repair_design -slew_margin 20 -cap_margin 20
     set before [names_now]
-    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -max_buffer_percent 40
     hold_cells_beside_registers $before
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_vt_swap
 
     # The step ended 2.5 ps short of its hold margin on the 52f1d10 build, after the setup sizing and the moves
     # beside registers, so hold is repaired once more.
     set before [names_now]
-    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -max_buffer_percent 40
     hold_cells_beside_registers $before
   }
   shift_slow {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_vt_swap
     set before [names_now]
-    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -max_buffer_percent 40
     hold_cells_beside_registers $before
   }
   shift_fast {
     set before [names_now]
-    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -max_buffer_percent 40
     hold_cells_beside_registers $before
   }
 }
