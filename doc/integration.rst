@@ -14,11 +14,13 @@ the misses listed in its own notes. Both levels were built and judged by one
 ``make signoff`` from a clean checkout at c846882, whose build inputs the
 release keeps unchanged, and the hand-off views come from that run. The tile
 ends in SIGNOFF PASS; the cluster missed timing on two port paths, by 0.6 and
-2.0 ps. Since then the skid buffer, the cluster's flow and its constraints have
-changed. A cluster built with them at 52f1d10 misses one hold path by 0.15 ps
-and flat timing on one scan input, as under Open items below; no release
-carries it yet. Every cluster figure rests on the tile's views and on the
-SRAM's typical-only model, so it is an estimate.
+2.0 ps. Since then the skid buffer, the cluster's flow, its constraints and
+the tile's timing views have changed. ``make signoff`` at bea338e met every
+timing item of the cluster and flat timing in every mode and corner, and
+failed only on a pending row that no longer had a miss under it. No release
+carries those databases until one clean ``make signoff`` gives SIGNOFF PASS at
+both levels. Every cluster figure rests on the tile's views and on the SRAM's
+typical-only model, so it is an estimate.
 
 Placement and pins
 ------------------
@@ -372,9 +374,9 @@ level, so ``make tile-gds cluster-gds`` must have run first.
 Open items
 ----------
 
-Each item below stands in ``signoff/pending`` or the README with its figure.
-Release 1.0 was built by ``make signoff`` at c846882. The figures below come
-from the cluster build at 52f1d10 on that tile, which no release carries yet.
+Each item below stands in the README with its figure. Release 1.0 was built
+by ``make signoff`` at c846882. The figures of the next release come from
+``make signoff`` at bea338e, which no release carries yet.
 
 .. list-table::
    :header-rows: 1
@@ -382,13 +384,10 @@ from the cluster build at 52f1d10 on that tile, which no release carries yet.
    * - item
      - figure
      - run
-   * - cluster hold at FF
-     - -0.15 ps on one register path in ``func`` and ``capture``
-     - ``signoff run``, slack
-   * - flat timing
-     - setup -16.3 ps at SS on ``scan_in[27]`` in ``func`` and ``capture``,
-       which the views pass by 24.7 ps, and the hold path above
-     - ``make flat-timing``
+   * - release check
+     - one ``make signoff`` from a clean checkout with an empty pending list
+       has not run
+     - README
    * - FF timing model of the cluster
      - late clock-to-output only; the tile's FF model now carries the early
        arrivals

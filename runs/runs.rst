@@ -250,6 +250,36 @@ are estimates.
      - 0 (router), DRC pass
      - 6,710.0 um2; 8,101 hold cells in func, 386 in shift; clock slew 48.7 ps; SIGNOFF FAIL (slack, record on power)
      - closure_6.rst
+   * - 02082f4 ``make signoff`` from a clean checkout (tile views with OCV and a 150 ps input edge, func hold margin 30 ps)
+     - tile and cluster
+     - tile GDS and sign-off; cluster stopped in the func repair
+     - +16.5 (tile)
+     - 0
+     - +13.6 (tile)
+     - 0
+     - 0 (router, tile)
+     - RSZ-0060, max buffer count reached after 8,379 hold buffers; tile SIGNOFF PASS
+     - closure_7.rst
+   * - bea338e ``make signoff`` from a clean checkout (func hold margin 20 ps, capturing register in the threshold-voltage step)
+     - tile and cluster
+     - GDS, full sign-off with DRC, every script
+     - 0.0 (latches; +6.4 into registers and ports) / 0.0 (+7.0) (cluster), +16.5 (tile)
+     - 0
+     - +7.1 at FF (cluster), +13.6 (tile)
+     - 0
+     - 0 (router), DRC pass
+     - 6,641.7 um2; 8,366 hold cells in func, 569 in shift; tile SIGNOFF PASS, cluster SIGNOFF FAIL on the stale pending row alone; flat timing and every script pass
+     - closure_7.rst
+   * - 65a2bde ``signoff run`` on the databases of bea338e, pending list empty
+     - cluster
+     - sign-off only
+     - as bea338e
+     - 0
+     - as bea338e
+     - 0
+     - as bea338e
+     - SIGNOFF PASS, 29 passed with the lock compared (record written, not compared)
+     - closure_7.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and
