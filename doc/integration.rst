@@ -9,17 +9,12 @@ ports, fields, registers and ordering rules are those of the Drava-TCA
 interface, and its design is in the Drava-TCA specification. These notes give
 what the chip around it must do, and what is still open.
 
-The block is not signed off. Release 1.0 (commit f2dd36d) hands it over with
-the misses listed in its own notes. Both levels were built and judged by one
-``make signoff`` from a clean checkout at c846882, whose build inputs the
-release keeps unchanged, and the hand-off views come from that run. The tile
-ends in SIGNOFF PASS; the cluster missed timing on two port paths, by 0.6 and
-2.0 ps. Since then the skid buffer, the cluster's flow, its constraints and
-the tile's timing views have changed. ``make signoff`` at bea338e met every
-timing item of the cluster and flat timing in every mode and corner, and
-failed only on a pending row that no longer had a miss under it. No release
-carries those databases until one clean ``make signoff`` gives SIGNOFF PASS at
-both levels. Every cluster figure rests on the tile's views and on the SRAM's
+Release 1.1 (commit 9c165be) is signed off at both levels. Both levels were
+built and judged by one ``make signoff`` from a clean checkout at 9c165be,
+which gave SIGNOFF PASS for ``tca_tile`` and ``tca_cluster`` with every
+project script passing, and the hand-off views come from that run. Its build
+inputs are those of bea338e. Release 1.0 (commit f2dd36d) signed off the tile
+only. Every cluster figure rests on the tile's views and on the SRAM's
 typical-only model, so it is an estimate.
 
 Placement and pins
@@ -375,8 +370,8 @@ Open items
 ----------
 
 Each item below stands in the README with its figure. Release 1.0 was built
-by ``make signoff`` at c846882. The figures of the next release come from
-``make signoff`` at bea338e, which no release carries yet.
+by ``make signoff`` at c846882, and release 1.1 by ``make signoff`` at
+9c165be, which signed off both levels.
 
 .. list-table::
    :header-rows: 1
@@ -384,10 +379,6 @@ by ``make signoff`` at c846882. The figures of the next release come from
    * - item
      - figure
      - run
-   * - release check
-     - one ``make signoff`` from a clean checkout with an empty pending list
-       has not run
-     - README
    * - FF timing model of the cluster
      - late clock-to-output only; the tile's FF model now carries the early
        arrivals

@@ -280,6 +280,16 @@ are estimates.
      - as bea338e
      - SIGNOFF PASS, 29 passed with the lock compared (record written, not compared)
      - closure_7.rst
+   * - 9c165be ``make signoff`` from a clean checkout, pending list empty (release 1.1)
+     - tile and cluster
+     - GDS, full sign-off with DRC, every script
+     - as bea338e (databases byte-identical)
+     - 0
+     - as bea338e
+     - 0
+     - as bea338e
+     - tile SIGNOFF PASS (28 passed), cluster SIGNOFF PASS (30 passed, slack 63 of 63), lock compared; flat timing and every script pass; 3 h 25 min
+     - closure_8.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and

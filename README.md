@@ -13,32 +13,32 @@ times in `tca_cluster`.
 
 ## Status
 
-**The block is not signed off yet.** `make signoff` at bea338e, from a clean
-checkout, signed off the tile and met every timing, clock, electrical,
-physical, IR and function item of the cluster, and every project script
-passed, flat timing included. The cluster's verdict was SIGNOFF FAIL on one
-item only: `signoff/pending` still held a row for the cluster's slack, under
-which nothing failed any more, and the command fails a row like that. The row
-is removed at 65a2bde, which changes no build input, and `signoff run` at that
-commit on the same databases gave the verdict below. One `make signoff` from
-a clean checkout at a commit with an empty pending list has not run yet, so no
-release carries these databases.
+**Release 1.1 is signed off at both levels.** `make signoff` at 9c165be, from
+a clean checkout with an empty `build/` and an empty pending list, gave
+SIGNOFF PASS for `tca_tile` and `tca_cluster` with the lock compared, and
+every project script passed, flat timing, the scan shift simulation of every
+chain and BIST on the final netlist included. `make handoff` on its databases
+read every view back. Its routed databases and netlists are byte-identical to those of
+`make signoff` at bea338e, the last commit that changed a build input.
 
 | release | commit | build inputs of | `tca_tile` | `tca_cluster` |
 |---|---|---|---|---|
 | 1.0 | f2dd36d | c846882 | SIGNOFF PASS | SIGNOFF OPEN (slack) |
+| 1.1 | 9c165be | bea338e | SIGNOFF PASS | SIGNOFF PASS |
 
 | run | `tca_tile` | `tca_cluster` |
 |---|---|---|
 | `make signoff` at bea338e, clean checkout | SIGNOFF PASS | SIGNOFF FAIL (stale pending row; every slack item passed) |
 | `signoff run` at 65a2bde on the databases of bea338e | (not run) | SIGNOFF PASS (29 passed, lock compared; slack 63 of 63) |
+| `make signoff` at 9c165be, clean checkout (release 1.1) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed; slack 63 of 63) |
+| `signoff run --release` at 9c165be on the same databases | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed) |
 
 Release 1.0's figures come from `make signoff` at c846882 (records in
 [runs/closure_3.rst](runs/closure_3.rst) and
 [runs/closure_4.rst](runs/closure_4.rst)). The runs since are recorded in
 [runs/closure_5.rst](runs/closure_5.rst) to
-[runs/closure_7.rst](runs/closure_7.rst). The figures below in the column of
-bea338e come from its `make signoff`.
+[runs/closure_8.rst](runs/closure_8.rst). The figures of release 1.1 below
+come from `make signoff` at 9c165be, which reproduced those of bea338e.
 
 Cluster figures rest on the tile's views and on the SRAM's typical-only model,
 so they are estimates. RTL freeze is declared at commit 5b31079. Since then
@@ -46,7 +46,7 @@ so they are estimates. RTL freeze is declared at commit 5b31079. Since then
 taking its load enable from the ready input, for the sign-off report named in
 that commit and in runs/closure_6.rst.
 
-| target | specification | release 1.0 (c846882) | make signoff at bea338e | run |
+| target | specification | release 1.0 (c846882) | release 1.1 (make signoff at 9c165be) | run |
 |---|---|---|---|---|
 | probe rate, lowest tile | at least 3,000 per 1,000 cycles | 3,149 (tile bench), 3,143 (cluster bench) | 3,149 (tile bench), 3,143 (cluster bench) | `signoff run`, bench |
 | tile port to count update | at most 8 cycles | 7 | 7 | tile bench, run latency |
@@ -82,13 +82,12 @@ Closed:
   the skid buffer at 61e114f, whose reason is a sign-off report
 - both benches, coverage above 90% at both levels and the mutant check, all in
   CI; a proof that tile mutants 18, 23 and 103 change no output (`make formal`)
-- the tile signed off (+16.5 ps setup, +13.6 ps hold), again by `make signoff`
-  at bea338e
-- in `make signoff` at bea338e: every slack, clock, electrical, placement,
-  routing, DRC, LVS, equivalence, IR and power item of the cluster, flat
-  timing in every mode and corner, group skew and separation, settling, chains,
-  scan shift through all 36 chains and BIST, each from a clean checkout
-- `make handoff` on the build of bea338e: 24 files, one SPEF per level, every
+- both levels signed off in release 1.1 by `make signoff` at 9c165be: the tile
+  at +16.5 ps setup and +13.6 ps hold, the cluster with every slack, clock,
+  electrical, placement, routing, DRC, LVS, equivalence, IR and power item
+  passed; in the same run flat timing in every mode and corner, group skew and
+  separation, settling, chains, scan shift through all 36 chains and BIST
+- `make handoff` on the build of 9c165be: 24 files, one SPEF per level, every
   view read back and linked
 - the tile's timing views agree with flat timing: their input constraints carry
   the cluster's OCV and the edge that the top may bring, which the top keeps
@@ -102,17 +101,14 @@ Closed:
 - every repair before the one detailed route, and only threshold-voltage swaps
   after it, the capturing register's included; clock pins far from their
   driver get a buffer of their own
-- the port reference of each mode within 17 ps of the mean arrival at the
+- the port reference of each mode within 26.9 ps of the mean arrival at the
   registers that capture each stream (`make port-reference` on the build at
-  52f1d10)
+  9c165be)
 - netlist simulations on a single-threaded Verilator model, with the simulator's
   version in each run; one SPEF per level in the hand-off
 
 Open:
 
-- one `make signoff` from a clean checkout at a commit whose pending list is
-  empty; until it gives SIGNOFF PASS at both levels, no release carries the
-  cluster
 - the flow's own chain file numbers the top chains 0 to 3 (review finding T3)
 
 ## Use
@@ -128,7 +124,7 @@ synthesized cluster, and the floorplan and scan check. Other targets:
 
 | target | result |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels, then every script below; 3 h 14 min at bea338e |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels, then every script below; 3 h 25 min at 9c165be |
 | `make tile-gds`, `make cluster-gds` | one level to GDS in `build/tca_tile/final/` or `build/tca_cluster/final/` |
 | `make handoff` | GDS, abstract, Liberty per corner, netlists, SPEF, SDC and chain order in `build/handoff/` |
 | `make scan-sim reset-sim bist-sim` | scan shift through every chain, four-state reset, BIST on the final netlist |
