@@ -18,8 +18,8 @@ a clean checkout with an empty `build/` and an empty pending list, gave
 SIGNOFF PASS for `tca_tile` and `tca_cluster` with the lock compared, and
 every project script passed, flat timing, the scan shift simulation of every
 chain and BIST on the final netlist included. `make handoff` on its databases
-read every view back. Its routed databases and netlists are byte-identical to those of
-`make signoff` at bea338e, the last commit that changed a build input.
+read every view back. Its routed databases and netlists are byte-identical to
+those of `make signoff` at bea338e, the last commit that changed a build input.
 
 | release | commit | build inputs of | `tca_tile` | `tca_cluster` |
 |---|---|---|---|---|
