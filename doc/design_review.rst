@@ -321,6 +321,61 @@ shown.
        numbers them by port, and ``make scan-sim`` reads the port names.
      - none
 
+Review of the tile fence
+------------------------
+
+Release 1.2 adds the tile fence as an ECO on the routed cluster of release 1.1.
+The plan of the change was read against the statement of work and the
+interface by working a faulty tile and a fence in mid-traffic through it cycle
+by cycle. The rows below are the faults shown and the change itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 28 33
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - A tile whose ``res_idle`` sticks low holds every table clear and
+       refuses every BIST start. One whose ``res_valid`` or ``fetch_valid``
+       sticks high sends false counts and requests, and one whose ``rd_ready``
+       sticks low stalls its read stream. Nothing could take the tile out.
+     - high
+     - The ``FENCE`` register. A fenced tile is held in reset, its outputs are
+       masked at the column, its read beats are dropped, its queue is drained,
+       and every wait for idle tiles ignores it.
+     - cluster fence, with a tile kept busy by a response that the fabric
+       withholds; the extra bench's fence_fault, with the outputs of
+       ``u_tile_5`` forced
+   * - F2
+     - With the fence held in the register block, an edge right behind a
+       ``FENCE`` write passed the decoder before the bit came back from the
+       register block and was queued for the fenced tile.
+     - high
+     - The decoder holds ``FENCE`` and acts on the write as it leaves the
+       command path, so every edge behind it sees the new bit.
+     - cluster fence, edges right behind each ``FENCE`` write
+   * - F3
+     - A tile released while the fabric still owed it responses took a stale
+       beat as data when its tag equalled that of the tile's first new
+       request, as in R4.
+     - medium
+     - A fenced tile is held in reset, so it restarts with tag 0. The
+       interface lets firmware release a tile only after its queue has drained
+       and the fabric has answered every request it sent.
+     - cluster fence, release after the drain with no count of a lost edge
+       ever seen
+   * - F4
+     - ``STATUS`` shows a fenced tile's queue empty, so firmware cannot see
+       when the drain ends before a release.
+     - medium
+     - The interface bounds the drain at 1,024 cycles without BIST.
+     - cluster fence, a release at that bound with 128 edges queued; the
+       extra bench's fence, at the tile's descriptor port
+
 The model tests in this table pass under pytest. They were also seen to fail
 on a copy of the model with the plan's admission rule, where the 40-ID case
 counted 36. The bench, layout and IR figures are recorded in runs/ with the run

@@ -122,6 +122,42 @@ one edge later. The Drava-TCA interface, Reset, gives the table.
   columns and tiles only with group clock pulses. The reset registers of the
   columns, the central units and the tiles are scan flops in test mode.
 
+Fencing a tile
+--------------
+
+Release 1.2 adds the ``FENCE`` register (0x06), one bit a tile, and error code
+4 for an edge sent to a fenced tile. The Drava-TCA interface, Fenced tiles,
+gives the rules. Nothing else changes at the ports: no port, pin, pin order,
+clock or supply was added, moved or removed, and the tiles are those of
+release 1.1.
+
+Harvesting is done by firmware after every reset, before the first edge:
+
+#. Read the production test record of the cluster, which names the tiles that
+   failed scan or BIST.
+#. Write ``FENCE`` with a 1 for each of them. The write returns no result.
+#. Read ``FENCE`` back. The read returns the bits in the register data
+   result.
+#. Send edges only to the other tiles. An edge sent to a fenced tile is
+   answered with error code 4 and is not counted, so firmware that receives
+   one sends the edge again to another tile.
+
+A tile that fails while the cluster runs can be fenced at any time. Edges of
+that tile without a count result after the fence are lost and must be sent
+again to another tile. Counts of the tile that still arrive, within 64 cycles
+with ``res_ready`` high, are correct. To release a fenced tile, firmware waits
+until its queue has been drained (1,024 cycles, longer if BIST ran in that
+time) and until the fabric has answered every request that the tile sent,
+then clears its bit. A reset clears every fence.
+
+The fabric sees no change in its rules. It must still answer every request that
+a tile sent before it was fenced. The cluster takes and drops those beats with
+``rdN_ready`` high, so the read stream of a fenced tile never stalls.
+
+A fenced tile keeps its clock and is held in reset, so it draws its clock
+tree's power and its leakage. The IR and power figures count every tile as
+running.
+
 Test protocol
 -------------
 

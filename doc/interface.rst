@@ -199,6 +199,8 @@ fail. Kind 3 is never sent.
        read-only address
    * - 3
      - BIST start refused, because a queue was not empty or a tile was busy
+   * - 4
+     - edge command for a fenced tile, refused and not queued
 
 Request stream
 --------------
@@ -313,6 +315,11 @@ Registers are 32 bits wide, at 8-bit word addresses.
      - 0
      - first failing address of SRAM g in bits ``8g+7:8g``, 0 while SRAM g has
        not failed
+   * - 0x06
+     - ``FENCE``
+     - RW
+     - 0
+     - 7:0 tile t fenced; bits 31:8 read as 0 and are ignored on a write
    * - 0x08 to 0x0F
      - ``PROBES`` of tile t
      - R
@@ -329,7 +336,7 @@ Registers are 32 bits wide, at 8-bit word addresses.
      - 0
      - read beats discarded by tile t, wrapping
 
-Addresses 0x06, 0x07 and 0x20 to 0xFF are unmapped. A tile is idle when it
+Addresses 0x07 and 0x20 to 0xFF are unmapped. A tile is idle when it
 holds no accepted edge and no result waiting. ``CTRL`` bits 31:3 are ignored,
 and a write of 0 to ``CTRL`` does nothing beyond the ordering below.
 
@@ -407,13 +414,62 @@ Ordering and conflicts
   a read is not ordered against edge commands and results in flight. They are
   exact once the cluster has been idle for 8 cycles.
 
+Fenced tiles
+------------
+
+A tile that fails its production test is fenced, and the cluster then works
+with the other seven. Firmware sets bit t of ``FENCE`` for tile t. The fence
+changes nothing for the other tiles, and their results and counts are the same
+as without it.
+
+The command decoder holds ``FENCE`` and takes a write to it as the write leaves
+the command path, so every command behind the write sees the new value. The
+tile's column follows two cycles later. While tile t is fenced:
+
+* An edge command for tile t is not queued. It takes the register path and is
+  answered by an error result with code 4 and the command's tag, in command
+  order with register data and other errors. Like a register command, it does
+  not wait while BIST runs.
+* The tile is held in reset. It keeps its clock, and its table flag is cleared.
+* Descriptors already queued for the tile are read out of its queue and
+  discarded, at one every 6 cycles or faster. Their edges get no count result.
+  The queue is empty within 1,024 cycles of the fence unless BIST runs in that
+  time, which pauses the draining.
+* Requests and results of the tile are cut at its column's input registers. A
+  request or result that had passed them when the fence arrived still leaves
+  the cluster, and none other does. With ``res_ready`` held high, no count
+  result of the tile leaves later than 64 cycles after the ``FENCE`` write's
+  command handshake.
+* Read beats on the tile's stream are taken and dropped, with ``rdN_ready``
+  high, so responses to requests that the tile sent before the fence never
+  stall the fabric.
+* ``STATUS`` shows the tile idle and its queue empty, whatever the tile
+  drives, and its ``PROBES``, ``BUSY`` and ``STALE`` counters hold their values.
+  A ``CTRL`` write with bit 2 still clears them.
+* The table clear, the BIST start and every other wait for idle tiles and
+  empty queues ignore the tile and its queue.
+
+An edge of tile t that has no count result when the fence takes effect is lost,
+and firmware issues it again to another tile. A count of the tile that still
+arrives is correct, and it belongs to an edge that the tile finished before the
+fence.
+
+Clearing bit t releases the tile from reset with an empty queue, and it takes
+the next edge for it like a tile after reset, with request tag 0. Before it
+clears the bit, firmware must wait until the queue has been drained, and until
+the fabric has sent every response that it owes the tile. A beat that arrives
+later reaches the tile and is taken as data if its tag equals the tag of the
+tile's first new request. A tile fenced while it was idle with an empty queue
+can be released at once.
+
 Reset
 -----
 
 ``rst_n`` is asserted asynchronously and must stay low for at least 16 cycles
 of ``clk``. The cluster holds one clock domain, so a reset clears the whole
 cluster: queues, tiles, tables, counters and registers, with ``SEED`` back at
-its reset value.
+its reset value and every fence cleared. Firmware writes ``FENCE`` again after
+each reset, before the first edge command.
 
 Inside the cluster ``rst_n`` passes a synchronizer and a pipeline of reset
 registers, so each port follows it a few edges later. The table counts edges

@@ -237,22 +237,22 @@ Top level
      - role
    * - command decoder
      - takes ``cmd_*`` beats, sends edges to their tile's queue and register
-       commands to the register block
+       commands to the register block, and holds ``FENCE``
    * - descriptor queues
      - four ``fakeram_256x64`` behind ``tca_sram_256x64``, SRAM g holding 128
        entries for tile g (words 0 to 127) and 128 for tile g+4
    * - column unit, one a column
      - queue pointers, one prefetched descriptor a tile, read-stream skid
        buffers of both tiles, round-robin merge of the two tiles' requests and
-       results, the BIST engine of SRAM g, the group clock gate and the
-       column's reset registers
+       results, the BIST engine of SRAM g, the group clock gate, the
+       column's reset registers and the fence of its two tiles
    * - request arbiter
      - round-robin over the four columns onto ``req_*``, adding the tile number
    * - result arbiter
      - round-robin over the four columns and the register block onto ``res_*``
    * - register block
-     - ``SEED``, ``CTRL``, ``STATUS``, ``BIST``, ``BIST_ADDR`` and the
-       counters of each tile
+     - ``SEED``, ``CTRL``, ``STATUS``, ``BIST``, ``BIST_ADDR``, a copy of
+       ``FENCE`` for reads, and the counters of each tile
    * - clock and test control
      - reset synchronizer, the central reset register, the phase sequencer and
        the capture pulse
@@ -279,6 +279,34 @@ The register map, the reset values and the error codes are those of the
 Drava-TCA interface, Registers and Result stream. A counter read waits a few
 cycles while the register block selects the tile's counter, and other register
 commands wait behind it, so the command order of register results holds.
+
+Fence
+~~~~~
+
+``FENCE`` was added in release 1.2 as an ECO on the routed cluster of release
+1.1, so it is built from the registers and signals that were already there.
+The decoder holds the eight fence bits and updates them when a ``FENCE`` write
+leaves its head for the register block. An edge at the head whose tile is
+fenced is sent down the register path, which answers an edge with error code
+4. The register block keeps a copy of the bits, one cycle behind, for reads.
+Each column keeps a copy of its two tiles' bits, also one cycle behind the
+decoder, and applies the fence at the tile's pins:
+
+* the tile's ``rst`` is driven high
+* ``fetch_valid`` and ``res_valid`` are masked low ahead of the column's input
+  registers, so a request or result that is already in them still leaves
+* ``rd_ready`` towards the skid buffer and ``desc_ready`` are forced high, so
+  read beats are dropped and prefetched descriptors are discarded, which
+  drains the queue
+* ``res_idle`` is forced high and ``res_probes`` and ``res_stale`` low, so the
+  counters hold, and the column's idle and queue-empty status bits are forced
+  high
+
+A ``FENCE`` write is taken from the command stream like any register write.
+It returns no result, but it leaves the register block's head only when the
+result register has room, as an error result would.
+The decoder acts on the write one cycle after it leaves the head and the
+columns one cycle later, so every command behind the write sees the new bits.
 
 BIST
 ~~~~

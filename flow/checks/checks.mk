@@ -21,18 +21,18 @@ PHYS_CLUSTER_SPEF :=
 PHYS_FLAT_INPUTS := $(PHYS_TILE_NETLIST) $(PHYS_CLUSTER_NETLIST)
 else
 PHYS_TILE_ODB ?= $(PHYS_ROOT)/build/tca_tile/final/6_final.odb
-PHYS_CLUSTER_ODB ?= $(PHYS_ROOT)/build/tca_cluster/final/6_final.odb
+PHYS_CLUSTER_ODB ?= $(PHYS_ROOT)/build/tca_cluster_eco/final/6_final.odb
 PHYS_CHECK_STAGE := routed
 PHYS_TILE_NETLIST ?= $(PHYS_ROOT)/build/tca_tile/final/6_final.v
-PHYS_CLUSTER_NETLIST ?= $(PHYS_ROOT)/build/tca_cluster/final/6_final.v
+PHYS_CLUSTER_NETLIST ?= $(PHYS_ROOT)/build/tca_cluster_eco/final/6_final.v
 # The finish stages extract one SPEF that both corners take. A path holding
 # CORNER is read once a corner, with CORNER replaced by slow or fast.
 PHYS_TILE_SPEF ?= $(PHYS_ROOT)/build/tca_tile/final/6_final.spef
-PHYS_CLUSTER_SPEF ?= $(PHYS_ROOT)/build/tca_cluster/final/6_final.spef
+PHYS_CLUSTER_SPEF ?= $(PHYS_ROOT)/build/tca_cluster_eco/final/6_final.spef
 PHYS_FLAT_INPUTS :=
 endif
 
-.PHONY: tile-check-final cluster-check flat-timing group-clocks se-settling phys-cases port-reference
+.PHONY: tile-check-final cluster-check flat-timing group-clocks se-settling phys-cases port-reference eco-slack-case
 
 # FLOORPLAN AND LAYOUT
 tile-check-final:
@@ -198,6 +198,33 @@ phys-cases: $(PHYS_FLAT_INPUTS)
 	    echo "flat $$setting: failed as expected: $$(grep "FAIL.*$$message" $$log | head -1)"; \
 	  else \
 	    echo "flat $$setting: did not fail with '$$message' (exit $$code)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ENDPOINT SLACK COMPARISON
+# A slack table cut off in the middle of a line, as a killed session leaves
+# it, and a release with no tables at all. The comparison must stop with its
+# message and write nothing.
+ECO_SLACK_CASES := \
+	eco_slack_truncated:"FAIL .*eco_slack_truncated_func_slow.tsv:5: can't parse" \
+	missing:"FAIL .*missing_func_slow.tsv: No such file"
+
+eco-slack-case:
+	mkdir -p $(PHYS_BUILD)/cases
+	cd $(PHYS_ROOT) && status=0; \
+	for entry in $(ECO_SLACK_CASES); do \
+	  name=$${entry%%:*}; message=$${entry#*:}; \
+	  out=$(PHYS_BUILD)/cases/$$name; \
+	  log=$$out.log; \
+	  rm -f $$out.rst $$out.moved.txt $$out.single.txt; \
+	  python3 scripts/endpoint_slack_compare.py tests/cases/$$name tests/cases/$$name \
+	    --rst $$out.rst --moved $$out.moved.txt --single $$out.single.txt > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code = 1 ] && grep -q "$$message" $$log && [ ! -e $$out.rst ]; then \
+	    echo "$$name: comparison failed as expected: $$(grep "$$message" $$log | head -1)"; \
+	  else \
+	    echo "$$name: comparison did not fail with '$$message' (exit $$code)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

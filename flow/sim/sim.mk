@@ -5,9 +5,11 @@ SIM_SEED ?= 1
 SIM_REPLACE ?=
 
 SIM_TILE_NETLIST ?= $(SIM_ROOT)/build/tca_tile/final/6_final.v
-SIM_CLUSTER_NETLIST ?= $(SIM_ROOT)/build/tca_cluster/final/6_final.v
+SIM_CLUSTER_NETLIST ?= $(SIM_ROOT)/build/tca_cluster_eco/final/6_final.v
 SIM_TILE_CHAINS ?= $(SIM_ROOT)/build/tca_tile/scan_chains.txt
-SIM_CLUSTER_CHAINS ?= $(SIM_ROOT)/build/tca_cluster/scan/chains.txt
+SIM_CLUSTER_CHAINS ?= $(SIM_ROOT)/build/tca_cluster_eco/scan/chains.txt
+# The cluster's RTL is the fence ECO's patched copy.
+SIM_CLUSTER_DESIGN ?= build/eco/design.json
 SIM_CHAIN_ORDER ?= build/handoff/tca_cluster/tca_cluster_chains.txt
 SIM_CELLS := $(SIM_BUILD)/cells/asap7_cells.v
 
@@ -39,8 +41,9 @@ reset-sim: reset-sim-tile reset-sim-cluster
 reset-sim-tile:
 	$(SIM_PYTHON) scripts/sim/reset_x.py --level tile --work $(SIM_BUILD)/reset_tile --replace $(SIM_REPLACE)
 
-reset-sim-cluster:
-	$(SIM_PYTHON) scripts/sim/reset_x.py --level cluster --work $(SIM_BUILD)/reset_cluster --replace $(SIM_REPLACE)
+reset-sim-cluster: eco-src
+	$(SIM_PYTHON) scripts/sim/reset_x.py --level cluster --design $(SIM_CLUSTER_DESIGN) --work $(SIM_BUILD)/reset_cluster \
+		--replace $(SIM_REPLACE)
 
 # BIST ON THE NETLIST
 bist-sim: $(SIM_CELLS)

@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser(description="Four-state reset simulation of the
 parser.add_argument("--level", choices=["tile", "cluster"], required=True)
 parser.add_argument("--work", required=True)
 parser.add_argument("--replace", nargs="*", default=[], help="files whose module replaces the RTL file of its name")
+parser.add_argument("--design", help="design file of the cluster, design.json by default")
 parser.add_argument("--timeout", type=int, default=600)
 arguments = parser.parse_args()
 
@@ -20,7 +21,7 @@ def fail(message):
     report_failure("reset simulation", message)
 
 
-design = "designs/tca_tile.json" if arguments.level == "tile" else "design.json"
+design = "designs/tca_tile.json" if arguments.level == "tile" else (arguments.design or "design.json")
 if not os.path.exists(design):
     fail(f"{design} is missing")
 rtl_files = json.load(open(design))["files"]

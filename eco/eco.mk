@@ -1,0 +1,125 @@
+# TILE FENCE ECO
+# Release 1.2 is release 1.1's routed cluster with the fence added by eco/fence.tcl. The frozen RTL, benches and
+# scripts stay as they are, so that make rebuilds the 1.1 database; the RTL and bench change is eco/fence.patch,
+# applied to a copy under build/eco.
+ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ECO_SRC := $(ECO_ROOT)/build/eco/src
+ECO_BUILD := $(ECO_ROOT)/build/tca_cluster_eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_ORFS_RESULTS := $(ECO_BUILD)/orfs/results/asap7/tca_cluster/base
+
+ECO_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
+	WORK_HOME=$(ECO_BUILD)/orfs \
+	TILE_VIEWS=$(TILE_VIEWS) \
+	TILE_GDS=$(ECO_ROOT)/build/tca_tile/final/6_final.gds \
+	DONT_USE_CELLS="$(CLUSTER_DONT_USE)" \
+	NUM_CORES=$(CLUSTER_THREADS)
+
+eco_inputs_src := $(ECO_ROOT)/eco/fence.patch $(ECO_ROOT)/eco/design_json.py $(ECO_ROOT)/design.json \
+	$(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/tb/*.sv $(ECO_ROOT)/model/*.py $(ECO_ROOT)/constraints/*) \
+	$(ECO_ROOT)/flow/cluster/config.mk
+eco_inputs_fence := $(addprefix $(ECO_ROOT)/eco/,fence.tcl fence_cells.tcl route_changed.tcl fence_finish.tcl) $(CLUSTER_COMMON) \
+	$(ECO_ROOT)/flow/cluster/route_layers.tcl $(CLUSTER_SDC)
+
+.PHONY: eco-stamp-force eco-src eco-synth eco-start-check cluster-eco-fence cluster-eco-gds
+$(ECO_STAMPS)/%.sha: eco-stamp-force
+	@$(ECO_ROOT)/scripts/stamp.sh $@ $(eco_inputs_$*)
+
+# PATCHED SOURCES
+eco-src: $(ECO_ROOT)/build/eco/design.json
+
+$(ECO_ROOT)/build/eco/design.json: $(ECO_STAMPS)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/flow/cluster
+	cd $(ECO_ROOT) && cp -r rtl tb model constraints design.json $(ECO_SRC)/
+	cp $(ECO_ROOT)/flow/cluster/config.mk $(ECO_SRC)/flow/cluster/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_ROOT)/eco/fence.patch
+	python3 $(ECO_ROOT)/eco/design_json.py $(ECO_SRC)/design.json build/eco/src $@
+
+# SYNTHESIS OF THE NEW RTL
+# The netlist that equivalence compares the ECO database with, from the same
+# synthesis settings as the frozen one.
+eco-synth: $(ECO_BUILD)/synth/1_synth.v
+
+$(ECO_BUILD)/synth/1_synth.v: $(ECO_ROOT)/build/eco/design.json | $(TILE_VIEW_FILES)
+	$(ECO_ORFS) DESIGN_CONFIG=$(ECO_SRC)/flow/cluster/config.mk $(ECO_ORFS_RESULTS)/1_2_yosys.v
+	mkdir -p $(dir $@)
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
+
+# START
+# The start is release 1.1's routed database. Its checksums, and those of its
+# netlist, are recorded in runs/; another machine may build other bytes, which
+# the check prints without stopping.
+eco-start-check:
+	cd $(ECO_ROOT) && if md5sum -c runs/release_1.1.md5; then echo "eco start: release 1.1 by checksum"; \
+	  else echo "eco start: differs from release 1.1 by checksum; compare the sign-off figures"; fi
+
+# ECO ON THE ROUTED DATABASE
+# Edits, placement and repair of the new cells and their global routes, then
+# the detailed route of the changed nets with every other wire held, then fill
+# and the final views.
+ECO_OPENROAD := ECO_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
+
+cluster-eco-fence: $(ECO_BUILD)/final/6_final.odb
+
+$(ECO_BUILD)/final/6_final.odb: $(CLUSTER_BUILD)/final/6_final.odb $(ECO_STAMPS)/fence.sha $(TILE_VIEW_FILES)
+	$(MAKE) eco-start-check
+	mkdir -p $(ECO_BUILD)/route
+	cd $(ECO_ROOT) && ECO_START=$(CLUSTER_BUILD)/final/6_final.odb ECO_CHAINS=$(CLUSTER_BUILD)/scan/chains.txt \
+	  $(ECO_OPENROAD) eco/fence.tcl > $(ECO_BUILD)/fence.log 2>&1 \
+	  || (grep -v STA-1111 $(ECO_BUILD)/fence.log | tail -20; exit 1)
+	cd $(ECO_ROOT) && ROUTE_INPUT=$(ECO_BUILD)/fence_placed.odb ROUTE_OUTPUT=$(ECO_BUILD)/fence_routed.odb \
+	  ROUTE_NEW_CELLS=$(ECO_BUILD)/fence_cells.txt ROUTE_WORK=$(ECO_BUILD)/route $(ECO_OPENROAD) eco/route_changed.tcl > $(ECO_BUILD)/route.log 2>&1 \
+	  || (grep -v STA-1111 $(ECO_BUILD)/route.log | tail -20; exit 1)
+	cd $(ECO_ROOT) && $(ECO_OPENROAD) eco/fence_finish.tcl > $(ECO_BUILD)/finish.log 2>&1 \
+	  || (grep -v STA-1111 $(ECO_BUILD)/finish.log | tail -20; exit 1)
+	grep -h '^eco:\|^route_changed:\|DRT-0199' $(ECO_BUILD)/fence.log $(ECO_BUILD)/route.log \
+	  | tee $(ECO_BUILD)/fence_report.txt | grep -v '^eco: cell'
+
+cluster-eco-gds: $(ECO_BUILD)/final/6_final.gds
+
+$(ECO_BUILD)/final/6_final.gds: $(ECO_BUILD)/final/6_final.odb $(ECO_ROOT)/build/tca_tile/final/6_final.gds
+	mkdir -p $(ECO_ORFS_RESULTS)
+	cp $(ECO_BUILD)/final/6_final.def $(ECO_ORFS_RESULTS)/6_final.def
+	$(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/cluster/config.mk do-klayout_tech do-klayout do-gds-merged \
+	  > $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
+	cp $(ECO_ORFS_RESULTS)/6_1_merged.gds $@
+
+# ENDPOINT SLACK AGAINST RELEASE 1.1
+# Setup and hold slack of every endpoint in both releases, each mode at each
+# corner, four sessions at a time. Every release 1.1 session writes its nets'
+# connections, and the release 1.2 session of the same mode and corner marks
+# the endpoints behind every net whose connections differ. The databases are
+# taken as they are and never rebuilt here.
+ECO_SLACK := $(ECO_BUILD)/slack
+ECO_SLACK_OLD_ODB ?= $(CLUSTER_BUILD)/final/6_final.odb
+ECO_SLACK_OLD_SPEF ?= $(CLUSTER_BUILD)/final/6_final.spef
+ECO_SLACK_NEW_ODB ?= $(ECO_BUILD)/final/6_final.odb
+ECO_SLACK_NEW_SPEF ?= $(ECO_BUILD)/final/6_final.spef
+ECO_SLACK_RUNS := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
+ECO_SLACK_SESSION = cd $(ECO_ROOT) && $(1) SLACK_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNERS=$(word 2,$(subst _, ,$*)) \
+	TILE_VIEWS=$(TILE_VIEWS) SLACK_OUT=$@ openroad -no_init -no_splash -exit -threads 4 scripts/endpoint_slack.tcl \
+	> $(basename $@).log 2>&1 || (grep -v STA-1111 $(basename $@).log | tail -5; exit 1)
+
+.PHONY: eco-slack
+eco-slack:
+	mkdir -p $(ECO_SLACK)
+	rm -f $(ECO_SLACK)/*.tsv $(ECO_SLACK)/*.net
+	$(MAKE) -j 4 $(ECO_SLACK_RUNS:%=$(ECO_SLACK)/1.1_%.tsv) $(ECO_SLACK_RUNS:%=$(ECO_SLACK)/1.2_%.tsv)
+	python3 $(ECO_ROOT)/scripts/endpoint_slack_compare.py $(ECO_SLACK)/1.1 $(ECO_SLACK)/1.2 \
+	  --rst $(ECO_SLACK)/compare.rst --moved $(ECO_SLACK)/moved.txt --single $(ECO_SLACK)/single.txt
+	cat $(ECO_SLACK)/compare.rst
+
+$(ECO_SLACK)/1.1_%.tsv:
+	$(call ECO_SLACK_SESSION,SLACK_ODB=$(ECO_SLACK_OLD_ODB) SLACK_SPEF=$(ECO_SLACK_OLD_SPEF) SLACK_NETLIST_OUT=$(basename $@).net)
+	grep -h '^connections\|^cones\|^endpoints' $(basename $@).log
+
+$(ECO_SLACK)/1.2_%.tsv: $(ECO_SLACK)/1.1_%.tsv
+	$(call ECO_SLACK_SESSION,SLACK_ODB=$(ECO_SLACK_NEW_ODB) SLACK_SPEF=$(ECO_SLACK_NEW_SPEF) SLACK_REFERENCE=$(basename $<).net)
+	grep -h '^connections\|^cones\|^endpoints' $(basename $@).log
+
+# PICTURE
+# The routed cluster from its GDS, M4 to M7, with each ECO cell marked.
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final/6_final.gds
+	$(PYTHON_EXE) $(ECO_ROOT)/eco/fence_picture.py $< $(ECO_BUILD)/fence_report.txt $(ECO_ROOT)/runs/tca_cluster_fence.png 1200

@@ -1,0 +1,275 @@
+read_db $::env(ROUTE_INPUT)
+set work $::env(ROUTE_WORK)
+file mkdir $work
+set block [ord::get_db_block]
+set start [clock seconds]
+
+proc report_time {step} {
+  puts [format "route_changed: %s at %d s" $step [expr {[clock seconds] - $::start}]]
+}
+
+# WIRE SHAPES
+# Tcl has no wire shape iterator, so the shapes are rebuilt from the decoder's paths. The decoder cannot hand a
+# patch's offsets to Tcl, so those are read from the wire's own stream, where each patch is opcode 14 and three
+# operands.
+proc patch_offsets {wire} {
+  set offsets {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 0x1F) == 14} {
+      lappend offsets [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
+    }
+  }
+  return $offsets
+}
+
+proc path_width {rule layer} {
+  if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+    return [$layer_rule getWidth]
+  }
+  return [$layer getWidth]
+}
+
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set patches {}
+  set rule NULL
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $opcode \
+      $odb::dbWireDecoder_PATH {
+        set layer [$decoder getLayer]
+        set rule NULL
+        set width [path_width $rule $layer]
+        set point {}
+      } $odb::dbWireDecoder_RULE {
+        set rule [[$decoder getRule] getNonDefaultRule]
+        set width [path_width $rule $layer]
+      } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+        if {$opcode == $odb::dbWireDecoder_POINT} {
+          lassign [$decoder getPoint] x y
+          set extension [expr {$width / 2}]
+        } else {
+          lassign [$decoder getPoint_ext] x y extension
+        }
+        if {[llength $point]} {
+          lassign $point x0 y0 extension0
+          set half [expr {$width / 2}]
+          if {$y0 == $y} {
+            set box [list [expr {min($x0 - $extension0, $x - $extension)}] [expr {$y - $half}] \
+              [expr {max($x0 + $extension0, $x + $extension)}] [expr {$y + $half}]]
+          } elseif {$x0 == $x} {
+            set box [list [expr {$x - $half}] [expr {min($y0 - $extension0, $y - $extension)}] \
+              [expr {$x + $half}] [expr {max($y0 + $extension0, $y + $extension)}]]
+          } else {
+            error "route_changed: diagonal segment in [$net getName]"
+          }
+          lappend shapes [list $layer {*}$box]
+        }
+        set point [list $x $y $extension]
+      } $odb::dbWireDecoder_TECH_VIA {
+        lassign $point x y
+        lappend shapes [list [$decoder getTechVia] $x $y]
+        set layer [$decoder getLayer]
+        set width [path_width $rule $layer]
+        set point [list $x $y [expr {$width / 2}]]
+      } $odb::dbWireDecoder_RECT {
+        if {![llength $patches]} {
+          set patches [patch_offsets $wire]
+        }
+        set patches [lassign $patches offsets]
+        lassign $point x y
+        lassign $offsets dx1 dy1 dx2 dy2
+        lappend shapes [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+      } default {
+        error "route_changed: opcode $opcode not handled in [$net getName]"
+      }
+  }
+  return $shapes
+}
+
+# CHANGED AND HELD NETS
+# The incremental global route took up the wires of every net whose pins changed, so a signal or clock net without
+# a wire is a changed net and every net with one is held.
+set changed {}
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend changed $net
+  } else {
+    lappend held $net
+  }
+}
+set names [open $work/changed_nets.txt w]
+puts $names [join [lsort [lmap net $changed {$net getName}]] \n]
+close $names
+puts "route_changed: [llength $changed] changed nets, [llength $held] held nets"
+
+# PINS OF CHANGED NETS
+# New cells were placed under the release's wires, and a held wire that crosses or crowds a new pin can only be
+# mended by routing that net again. Each pin shape is widened by its layer's spacing and filed in 5 um bins, on its
+# own layer and on the routing layer above, where the via that reaches the pin lands.
+set bin 5000
+proc file_pin_box {layer rect} {
+  global pin_bins bin
+  set spacing [$layer getSpacing]
+  set box [list [$layer getName] [expr {[$rect xMin] - $spacing}] [expr {[$rect yMin] - $spacing}] \
+    [expr {[$rect xMax] + $spacing}] [expr {[$rect yMax] + $spacing}]]
+  for {set i [expr {[lindex $box 1] / $bin}]} {$i <= [lindex $box 3] / $bin} {incr i} {
+    for {set j [expr {[lindex $box 2] / $bin}]} {$j <= [lindex $box 4] / $bin} {incr j} {
+      lappend pin_bins($i,$j) $box
+    }
+  }
+}
+# The layer above matters only at new cells: an old cell's pin keeps the access that its own route left free.
+set new_cells {}
+set stream [open $::env(ROUTE_NEW_CELLS)]
+foreach name [split [read $stream] \n] {
+  if {$name ne ""} { dict set new_cells $name 1 }
+}
+close $stream
+foreach net $changed {
+  foreach iterm [$net getITerms] {
+    set fresh [dict exists $new_cells [[$iterm getInst] getName]]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      file_pin_box $layer $rect
+      set cut [$layer getUpperLayer]
+      if {$fresh && $cut ne "NULL" && [$cut getUpperLayer] ne "NULL"} {
+        file_pin_box [$cut getUpperLayer] $rect
+      }
+    }
+  }
+}
+
+proc near_pin {layer x1 y1 x2 y2} {
+  global pin_bins bin
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      if {![info exists pin_bins($i,$j)]} continue
+      foreach box $pin_bins($i,$j) {
+        lassign $box pin_layer u1 v1 u2 v2
+        if {$pin_layer eq $layer && $u1 < $x2 && $x1 < $u2 && $v1 < $y2 && $y1 < $v2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc shape_near_pin {shape} {
+  if {[llength $shape] == 5} {
+    lassign $shape layer x1 y1 x2 y2
+    return [near_pin [$layer getName] $x1 $y1 $x2 $y2]
+  }
+  lassign $shape via x y
+  foreach box [$via getBoxes] {
+    if {[near_pin [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+      [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# HELD NETS AS SPECIAL NETS
+# The router rips up and reroutes the neighbours of the nets that it routes, whatever their wire type, but it never
+# touches a special net. Each held net therefore becomes special for the route, with its shapes as special wires,
+# and its own wire is detached and attached again afterwards, so that it comes back unchanged.
+# The router also reads the guides of special nets and then stops with DRT-0218, so the held nets' guides are set
+# aside as well.
+set held_wires {}
+set held_guides {}
+set released {}
+set special_shapes 0
+foreach net $held {
+  set shapes [wire_shapes $net]
+  set crowding 0
+  foreach shape $shapes {
+    if {[shape_near_pin $shape]} {
+      set crowding 1
+      break
+    }
+  }
+  if {$crowding} {
+    odb::dbWire_destroy [$net getWire]
+    lappend released [$net getName]
+    continue
+  }
+  set special_wire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    odb::dbSBox_create $special_wire {*}$shape NONE
+    incr special_shapes
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend held_guides $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]
+  }
+  $net clearGuides
+  lappend held_wires $net
+  $net setSpecial
+}
+set names [open $work/released_nets.txt w]
+puts $names [join [lsort $released] \n]
+close $names
+puts "route_changed: [llength $released] held nets released near new pins: [lsort $released]"
+puts "route_changed: $special_shapes special shapes, [expr {[llength $held_guides] / 10}] guides set aside"
+report_time "held nets special"
+
+# FILL SET ASIDE
+# Fill cells hold no signal pin and no routing obstruction, but the router spends most of its time on them. They are
+# taken out for the route and placed back as they were.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+  set connections [lmap iterm [$inst getITerms] {list [[$iterm getMTerm] getName] [$iterm getNet]}]
+  lappend fill [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] \
+    $connections
+  odb::dbInst_destroy $inst
+}
+puts "route_changed: [expr {[llength $fill] / 6}] fill cells set aside"
+
+# DETAILED ROUTE
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $work/route_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
+report_time "detailed route"
+
+# HELD NETS BACK
+foreach net $held_wires {
+  foreach special_wire [$net getSWires] {
+    odb::dbSWire_destroy $special_wire
+  }
+  $net clearSpecial
+}
+foreach {net layer via_layer x1 y1 x2 y2 congested connected jumper} $held_guides {
+  set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x1 $y1 $x2 $y2] $congested]
+  $guide setIsConnectedToTerm $connected
+  $guide setIsJumper $jumper
+}
+foreach {name master location orient status connections} $fill {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+  foreach connection $connections {
+    lassign $connection pin net
+    if {$net ne "NULL"} {
+      [$inst findITerm $pin] connect $net
+    }
+  }
+}
+report_time "held nets and fill back"
+
+# CHECK
+# The router judged the new wires against the held nets' special shapes. The same check on the restored database
+# confirms that the held wires were represented exactly.
+drt::check_drc -output_file $work/check_drc.rpt
+report_time "design rule check"
+
+write_db $::env(ROUTE_OUTPUT)
+report_time "written"

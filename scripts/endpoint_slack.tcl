@@ -1,0 +1,159 @@
+source flow/common/asap7_liberty.tcl
+source flow/cluster/views.tcl
+if {[llength $flow_corners] != 1} { error "endpoint slack: FLOW_CORNERS must name one corner, not '$flow_corners'" }
+foreach variable {SLACK_ODB SLACK_SPEF} {
+  if {![file readable $::env($variable)]} { error "endpoint slack: $variable $::env($variable) is missing" }
+}
+read_db $::env(SLACK_ODB)
+read_spef $::env(SLACK_SPEF)
+set block [ord::get_db_block]
+
+# CONNECTIONS
+# One line per signal net: the net, then its sorted instance pins and ports,
+# each instance pin with its master. A net whose line differs from the
+# reference's, or that the reference lacks, is changed. This covers new and
+# resized cells, spliced drivers and loads, and new clock sinks.
+set connections {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]"
+  }
+  dict set connections [$net getName] [lsort $pins]
+}
+if {[info exists ::env(SLACK_NETLIST_OUT)]} {
+  set stream [open $::env(SLACK_NETLIST_OUT) w]
+  dict for {net pins} $connections { puts $stream "$net\t[join $pins { }]" }
+  close $stream
+}
+
+set changed_nets {}
+if {[info exists ::env(SLACK_REFERENCE)] && $::env(SLACK_REFERENCE) ne ""} {
+  set reference {}
+  set stream [open $::env(SLACK_REFERENCE)]
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] net pins
+    dict set reference $net $pins
+  }
+  close $stream
+  if {![dict size $reference]} { error "endpoint slack: reference $::env(SLACK_REFERENCE) lists no net" }
+  dict for {net pins} $connections {
+    if {![dict exists $reference $net] || [dict get $reference $net] ne [join $pins { }]} { lappend changed_nets $net }
+  }
+  puts "connections: [llength $changed_nets] of [dict size $connections] nets differ from the reference"
+}
+
+# CLOCK GATES HELD OPEN
+# As in flat timing, every clock gate enable is left at X while the
+# constraints are read, because OpenSTA passes no rising edge through a gate
+# whose enable is held at 1. An enable driven to 0 is set back to 0.
+set gate_enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {ENA SE}} { lappend gate_enables $pin }
+  }
+}
+suppress_msg 1521
+set_logic_dc $gate_enables
+
+set mode $::env(SLACK_MODE)
+set corner [lindex $flow_corners 0]
+set ::clock_tree_built 1
+read_sdc constraints/tca_cluster_$mode.sdc
+
+set held_closed {}
+foreach pin $gate_enables {
+  set drivers [lsearch -all -inline -not -exact [get_fanin -flat -to $pin -pin_levels 1 -trace_arcs all] $pin]
+  if {[lsort -unique [lmap driver $drivers {sta::pin_sim_logic_value $driver}]] eq "0"} { lappend held_closed $pin }
+}
+if {[llength $held_closed]} { set_case_analysis 0 $held_closed }
+set_propagated_clock [all_clocks]
+
+# PORT REFERENCE
+# The port budgets count from the register nearest the mean clock arrival,
+# which new registers can move, so it is recorded for the comparison.
+puts [format "worst: %s %s setup %.2f ps, hold %.2f ps" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+set references {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock label
+  set arrivals [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+  set arrival [expr {[lindex [dict values [dict get $arrivals $clock]] 0] * 1e12}]
+  lappend references [format "# reference\t%s\t%s\t%.2f" $clock $label $arrival]
+}
+
+# CHANGED CONES
+# The data cone is the fan-out, to endpoints, of every pin on a changed net
+# that carries no clock. A changed clock net is a leaf that gained or lost a
+# sink. Its sinks' own checks and the fan-out of their outputs are
+# clock-changed.
+set data_seeds {}
+set clock_nets {}
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  set pins [lmap iterm [$net getITerms] {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {sta::find_pin [$bterm getName]}]
+  if {[llength [lsearch -all -inline -not -exact $pins NULL]] != [llength $pins]} {
+    error "endpoint slack: a pin of changed net $name is not in the timing graph"
+  }
+  if {[llength [get_pins -quiet $pins -filter "is_clock"]]} {
+    lappend clock_nets $name
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "input"} continue
+      set sink [get_cells -of_objects $pin]
+      foreach other [get_pins -of_objects $sink -filter "direction == input"] {
+        set clock_sinks([get_full_name $other]) 1
+      }
+      lappend clock_seeds {*}[get_pins -of_objects $sink -filter "direction == output"]
+    }
+  } else {
+    lappend data_seeds {*}$pins
+  }
+}
+foreach pin [expr {[llength $data_seeds] ? [get_fanout -from $data_seeds -endpoints_only -flat] : {}}] {
+  set data_cone([get_full_name $pin]) 1
+}
+foreach pin [expr {[info exists clock_seeds] ? [get_fanout -from $clock_seeds -endpoints_only -flat] : {}}] {
+  set clock_sinks([get_full_name $pin]) 1
+}
+puts "cones: [llength $data_seeds] data pins and [llength $clock_nets] clock nets changed, [array size data_cone] data endpoints"
+
+# ENDPOINT SLACK
+# Slack, arrival and required time of the worst path at the pin, in ps, over
+# every clock and path group. An unconstrained side is written as inf.
+set rows {}
+set counts {data 0 clock 0 - 0}
+foreach pin [sta::endpoints] {
+  set name [get_full_name $pin]
+  set vertex [lindex [$pin vertices] 0]
+  set slacks {}
+  set times {}
+  foreach side {max min} {
+    set path [sta::vertex_worst_slack_path $vertex $side]
+    if {$path eq "NULL" || abs([$path slack]) > 1} {
+      lappend slacks inf
+      lappend times inf inf
+      continue
+    }
+    lappend slacks [format %.2f [expr {[$path slack] * 1e12}]]
+    lappend times [format %.2f [expr {[$path arrival] * 1e12}]] [format %.2f [expr {[$path required] * 1e12}]]
+  }
+  if {[info exists data_cone($name)]} {
+    set change data
+  } elseif {[info exists clock_sinks($name)]} {
+    set change clock
+  } else {
+    set change -
+  }
+  dict incr counts $change
+  lappend rows [join [list $name {*}$slacks {*}$times $change] \t]
+}
+if {![llength $rows]} { error "endpoint slack: no endpoint in $mode at $corner" }
+
+set stream [open $::env(SLACK_OUT) w]
+puts $stream [join {endpoint setup_ps hold_ps setup_arrival_ps setup_required_ps hold_arrival_ps hold_required_ps change} \t]
+foreach line $references { puts $stream $line }
+foreach row [lsort $rows] { puts $stream $row }
+close $stream
+puts "endpoints: $mode $corner [llength $rows], [dict get $counts data] in data cones, [dict get $counts clock] clock-changed only"
