@@ -49,6 +49,7 @@ check-function:
 	$(MAKE) bench
 	$(MAKE) mutants
 	$(MAKE) reset-sim
+	$(MAKE) fence-ports-sim
 
 check-flow:
 	$(MAKE) tile-gpl
@@ -68,7 +69,7 @@ check-flow:
 SIGNOFF_TILE_STEPS := signoff-tile formal scan-sim-tile reset-sim tile-check-final
 SIGNOFF_CLUSTER_SCRIPTS := scan-sim-cluster bist-sim flat-timing group-clocks se-settling cluster-check ir-shift \
 	cluster-floorplan-picture phys-cases ir-cases power-sources-case floorplan-picture-case eco-slack eco-slack-case \
-	eco-picture
+	eco-picture fence-ports-sim fence-ports-case
 SIGNOFF_LOGS := build/signoff_steps
 
 signoff:

@@ -58,17 +58,20 @@ eco-start-check:
 # Edits, placement and repair of the new cells and their global routes, then
 # the detailed route of the changed nets with every other wire held, then fill
 # and the final views.
-ECO_OPENROAD := ECO_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
+ECO_OPENROAD := CLUSTER_FLOW=1 ECO_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) openroad -no_init -no_splash -exit \
+	-threads $(CLUSTER_THREADS)
 
 cluster-eco-fence: $(ECO_BUILD)/final/6_final.odb
 
 $(ECO_BUILD)/final/6_final.odb: $(CLUSTER_BUILD)/final/6_final.odb $(ECO_STAMPS)/fence.sha $(TILE_VIEW_FILES)
 	$(MAKE) eco-start-check
 	mkdir -p $(ECO_BUILD)/route
-	cd $(ECO_ROOT) && ECO_START=$(CLUSTER_BUILD)/final/6_final.odb ECO_CHAINS=$(CLUSTER_BUILD)/scan/chains.txt \
+	cd $(ECO_ROOT) && ECO_START=$(CLUSTER_BUILD)/final/6_final.odb ECO_START_SPEF=$(CLUSTER_BUILD)/final/6_final.spef \
+	  ECO_CHAINS=$(CLUSTER_BUILD)/scan/chains.txt \
 	  $(ECO_OPENROAD) eco/fence.tcl > $(ECO_BUILD)/fence.log 2>&1 \
 	  || (grep -v STA-1111 $(ECO_BUILD)/fence.log | tail -20; exit 1)
-	cd $(ECO_ROOT) && ROUTE_INPUT=$(ECO_BUILD)/fence_placed.odb ROUTE_OUTPUT=$(ECO_BUILD)/fence_routed.odb \
+	cd $(ECO_ROOT) && ROUTE_INPUT=$(ECO_BUILD)/fence_placed.def ROUTE_GUIDES=$(ECO_BUILD)/fence_placed.guide \
+	  ROUTE_OUTPUT=$(ECO_BUILD)/fence_routed.odb \
 	  ROUTE_NEW_CELLS=$(ECO_BUILD)/fence_cells.txt ROUTE_WORK=$(ECO_BUILD)/route $(ECO_OPENROAD) eco/route_changed.tcl > $(ECO_BUILD)/route.log 2>&1 \
 	  || (grep -v STA-1111 $(ECO_BUILD)/route.log | tail -20; exit 1)
 	cd $(ECO_ROOT) && $(ECO_OPENROAD) eco/fence_finish.tcl > $(ECO_BUILD)/finish.log 2>&1 \

@@ -20,18 +20,23 @@ global_route -start_incremental
 # FENCE REGISTER (DECODER, GROUP 0)
 # Eight scan flops with the names that synthesis gives the new RTL. A FENCE
 # write is a register command of kind 1 at address 0x06 leaving the decoder.
+# For such a command the register handshake reduces to a valid head, a ready
+# register stage and no CTRL write waiting, all of them flops, so the write
+# enable is taken from those and not from the late handshake itself.
 set reset_0 [qn_of u_column_0.reset*] ;# low in reset
 set head {}
 foreach bit {0 1 2 3 4 5 6 7 40 41 42 43 44 45 46 47 59 60 61 62 63} {
   dict set head $bit [qn_of "u_cmd_decoder.u_command.out_data\[$bit\]*"]
 }
-set register_accept [net_of u_cmd_decoder.u_register.accept]
+set ctrl_idle [qn_of u_cmd_decoder.ctrl_wait*]
+set waiting [gate NOR2x1_ASAP7_75t_R fence_head_ready [qn_of u_cmd_decoder.u_command.out_valid*] \
+  [qn_of u_cmd_decoder.u_register.in_ready*]]
 
 set address_high [gate AND5x1_ASAP7_75t_R fence_write_high [dict get $head 63] [dict get $head 47] \
   [dict get $head 46] [dict get $head 45] [dict get $head 44]]
 set address_low [gate NOR3x1_ASAP7_75t_R fence_write_low [dict get $head 62] [dict get $head 42] [dict get $head 41]]
-set write_fence [gate AND5x1_ASAP7_75t_R fence_write $register_accept $address_high $address_low \
-  [dict get $head 43] [dict get $head 40]]
+set address_ready [gate AND3x1_ASAP7_75t_R fence_write_ready $waiting $ctrl_idle [dict get $head 43]]
+set write_fence [gate AND4x1_ASAP7_75t_R fence_write $address_ready $address_high $address_low [dict get $head 40]]
 
 set fence {}
 for {set t 0} {$t < 8} {incr t} {
@@ -63,9 +68,7 @@ set edge_refused [inverted_input_of u_cmd_decoder.u_edge.accept]
 splice_driver $edge_refused OR2x2_ASAP7_75t_L fence_edge_refused $fenced_edge
 
 set register_idle [inverted_input_of u_cmd_decoder.u_register.accept]
-set waiting [gate NOR2x1_ASAP7_75t_R fence_refuse_ready [qn_of u_cmd_decoder.u_command.out_valid*] \
-  [qn_of u_cmd_decoder.u_register.in_ready*]]
-set refuse_n [gate NAND3x1_ASAP7_75t_L fence_refuse $fenced_edge [qn_of u_cmd_decoder.ctrl_wait*] $waiting]
+set refuse_n [gate NAND3x1_ASAP7_75t_L fence_refuse $fenced_edge $ctrl_idle $waiting]
 splice_driver $register_idle AND2x2_ASAP7_75t_L fence_register_go $refuse_n
 
 # FENCE READS AND ERRORS (REGISTER BLOCK, GROUP 1)
@@ -145,14 +148,34 @@ stitch_fence_flops
 
 # PLACEMENT
 # Old cells stay locked while the new ones are legalised into the space that
-# the fill held.
+# the fill held. A new cell under a clock wire on M1 to M3 would make that
+# clock net route again and move the arrival at every sink behind it, so those
+# clock shapes are placement blockages while the new cells are legalised.
+source eco/wire_shapes.tcl
+set clock_blockages {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  foreach shape [wire_shapes $net] {
+    foreach box [shape_boxes $shape] {
+      lassign $box layer x1 y1 x2 y2
+      if {[$layer getName] ni {M1 M2 M3}} continue
+      set spacing [$layer getSpacing]
+      lappend clock_blockages [odb::dbBlockage_create $block [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] \
+        [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+    }
+  }
+}
+puts "eco: [llength $clock_blockages] clock shapes on M1 to M3 blocked for placement"
 seed_locations
-eco_legalise
+legalise_new_cells
 
 # REPAIR OF THE NEW NETS
 # Every old net is held, so repair can only size the drivers of new nets and
 # buffer the new nets. The new paths are short, so hold is what they need.
+# Old nets keep the release's extraction, new nets take placement estimates,
+# and the test controls stay free as in every session of the flow.
 estimate_parasitics -placement
+read_spef $::env(ECO_START_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/tca_cluster_func.sdc
 set_propagated_clock [all_clocks]
@@ -170,10 +193,13 @@ foreach net [$block getNets] {
 puts "eco: $held_nets old nets held"
 eco_report "fence placed"
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 10
+keep_old_footprints
 eco_report "fence repaired"
-eco_legalise
+legalise_new_cells
+foreach blockage $clock_blockages { odb::dbBlockage_destroy $blockage }
+check_placement -verbose
 unset_dont_touch [get_nets *]
 
 # GLOBAL ROUTE
@@ -195,3 +221,5 @@ write_changed $build/fence_cells.txt $build/fence_nets.txt
 file mkdir $build/scan
 write_chain_file $::env(ECO_CHAINS) $build/scan/chains.txt
 write_db $build/fence_placed.odb
+write_def $build/fence_placed.def
+write_guides $build/fence_placed.guide

@@ -238,9 +238,11 @@ proc fill_remove {} {
   }
 }
 
+# Every cell that the start did not hold, repair buffers included, keeps its place.
 proc fill_restore {fill} {
   set boxes {}
-  foreach inst $::fence_cells {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::eco_placed [$inst getName]]} continue
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -332,4 +334,57 @@ proc write_changed {cells_file nets_file} {
     }
   }
   close $nets
+}
+
+# LEGALISATION
+# As eco_legalise, but every old cell stays locked, swapped ones too, and the placement check is left to the
+# caller: the clock blockages cover old cells, which the check would report while the blockages stand.
+proc legalise_new_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $::eco_placed [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# OLD CELLS
+# Repair may size an old cell that drives a new net. A size that fits at the cell's own origin, in space that the
+# fill held, is kept; one that would overlap a neighbour goes back to the release's master, so that no old cell moves.
+proc keep_old_footprints {} {
+  set block [ord::get_db_block]
+  set kept 0
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_placed $name]} continue
+    set old_name [lindex [dict get $::eco_placed $name] 0]
+    if {[[$inst getMaster] getName] eq $old_name} continue
+    lassign [dict get $::eco_placed $name] - x y
+    $inst setLocation $x $y
+    set box [$inst getBBox]
+    set clash 0
+    foreach other [$block getInsts] {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] \
+        && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+        set clash 1
+        break
+      }
+    }
+    if {$clash} {
+      $inst swapMaster [[ord::get_db] findMaster $old_name]
+      $inst setLocation $x $y
+      incr reverted
+    } else {
+      incr kept
+    }
+  }
+  puts "eco: $kept old cells sized in place, $reverted sizes set back for lack of room"
 }

@@ -1,4 +1,10 @@
-read_db $::env(ROUTE_INPUT)
+# The router stops with a double free at its end when the session starts from the .odb, so the patched design
+# comes in as DEF.
+source flow/common/asap7_lef.tcl
+read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+read_lef $::env(TILE_VIEWS)/tca_tile.lef
+read_def $::env(ROUTE_INPUT)
+read_guides $::env(ROUTE_GUIDES)
 set work $::env(ROUTE_WORK)
 file mkdir $work
 set block [ord::get_db_block]
@@ -8,87 +14,7 @@ proc report_time {step} {
   puts [format "route_changed: %s at %d s" $step [expr {[clock seconds] - $::start}]]
 }
 
-# WIRE SHAPES
-# Tcl has no wire shape iterator, so the shapes are rebuilt from the decoder's paths. The decoder cannot hand a
-# patch's offsets to Tcl, so those are read from the wire's own stream, where each patch is opcode 14 and three
-# operands.
-proc patch_offsets {wire} {
-  set offsets {}
-  set length [$wire length]
-  for {set i 0} {$i < $length} {incr i} {
-    if {([$wire getOpcode $i] & 0x1F) == 14} {
-      lappend offsets [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
-    }
-  }
-  return $offsets
-}
-
-proc path_width {rule layer} {
-  if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
-    return [$layer_rule getWidth]
-  }
-  return [$layer getWidth]
-}
-
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set shapes {}
-  set patches {}
-  set rule NULL
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    switch $opcode \
-      $odb::dbWireDecoder_PATH {
-        set layer [$decoder getLayer]
-        set rule NULL
-        set width [path_width $rule $layer]
-        set point {}
-      } $odb::dbWireDecoder_RULE {
-        set rule [[$decoder getRule] getNonDefaultRule]
-        set width [path_width $rule $layer]
-      } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
-        if {$opcode == $odb::dbWireDecoder_POINT} {
-          lassign [$decoder getPoint] x y
-          set extension [expr {$width / 2}]
-        } else {
-          lassign [$decoder getPoint_ext] x y extension
-        }
-        if {[llength $point]} {
-          lassign $point x0 y0 extension0
-          set half [expr {$width / 2}]
-          if {$y0 == $y} {
-            set box [list [expr {min($x0 - $extension0, $x - $extension)}] [expr {$y - $half}] \
-              [expr {max($x0 + $extension0, $x + $extension)}] [expr {$y + $half}]]
-          } elseif {$x0 == $x} {
-            set box [list [expr {$x - $half}] [expr {min($y0 - $extension0, $y - $extension)}] \
-              [expr {$x + $half}] [expr {max($y0 + $extension0, $y + $extension)}]]
-          } else {
-            error "route_changed: diagonal segment in [$net getName]"
-          }
-          lappend shapes [list $layer {*}$box]
-        }
-        set point [list $x $y $extension]
-      } $odb::dbWireDecoder_TECH_VIA {
-        lassign $point x y
-        lappend shapes [list [$decoder getTechVia] $x $y]
-        set layer [$decoder getLayer]
-        set width [path_width $rule $layer]
-        set point [list $x $y [expr {$width / 2}]]
-      } $odb::dbWireDecoder_RECT {
-        if {![llength $patches]} {
-          set patches [patch_offsets $wire]
-        }
-        set patches [lassign $patches offsets]
-        lassign $point x y
-        lassign $offsets dx1 dy1 dx2 dy2
-        lappend shapes [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-      } default {
-        error "route_changed: opcode $opcode not handled in [$net getName]"
-      }
-  }
-  return $shapes
-}
+source eco/wire_shapes.tcl
 
 # CHANGED AND HELD NETS
 # The incremental global route took up the wires of every net whose pins changed, so a signal or clock net without
@@ -180,10 +106,10 @@ proc shape_near_pin {shape} {
 # The router rips up and reroutes the neighbours of the nets that it routes, whatever their wire type, but it never
 # touches a special net. Each held net therefore becomes special for the route, with its shapes as special wires,
 # and its own wire is detached and attached again afterwards, so that it comes back unchanged.
-# The router also reads the guides of special nets and then stops with DRT-0218, so the held nets' guides are set
-# aside as well.
+# The router also reads the guides of special nets and then stops with DRT-0218, so the held nets lose their guides,
+# which nothing reads after the route.
 set held_wires {}
-set held_guides {}
+set held_guides 0
 set released {}
 set special_shapes 0
 foreach net $held {
@@ -205,34 +131,19 @@ foreach net $held {
     odb::dbSBox_create $special_wire {*}$shape NONE
     incr special_shapes
   }
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend held_guides $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]
-  }
+  incr held_guides [llength [$net getGuides]]
   $net clearGuides
-  lappend held_wires $net
+  set wire [$net getWire]
+  $wire detach
+  lappend held_wires $net $wire
   $net setSpecial
 }
 set names [open $work/released_nets.txt w]
 puts $names [join [lsort $released] \n]
 close $names
-puts "route_changed: [llength $released] held nets released near new pins: [lsort $released]"
-puts "route_changed: $special_shapes special shapes, [expr {[llength $held_guides] / 10}] guides set aside"
+puts "route_changed: [llength $released] held nets released near new pins, listed in $work/released_nets.txt"
+puts "route_changed: $special_shapes special shapes, $held_guides guides dropped"
 report_time "held nets special"
-
-# FILL SET ASIDE
-# Fill cells hold no signal pin and no routing obstruction, but the router spends most of its time on them. They are
-# taken out for the route and placed back as they were.
-set fill {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  set connections [lmap iterm [$inst getITerms] {list [[$iterm getMTerm] getName] [$iterm getNet]}]
-  lappend fill [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] \
-    $connections
-  odb::dbInst_destroy $inst
-}
-puts "route_changed: [expr {[llength $fill] / 6}] fill cells set aside"
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -240,30 +151,14 @@ detailed_route -output_drc $work/route_drc.rpt -or_seed 42 -droute_end_iter 64 -
 report_time "detailed route"
 
 # HELD NETS BACK
-foreach net $held_wires {
+foreach {net wire} $held_wires {
   foreach special_wire [$net getSWires] {
     odb::dbSWire_destroy $special_wire
   }
   $net clearSpecial
+  $wire attach $net
 }
-foreach {net layer via_layer x1 y1 x2 y2 congested connected jumper} $held_guides {
-  set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x1 $y1 $x2 $y2] $congested]
-  $guide setIsConnectedToTerm $connected
-  $guide setIsJumper $jumper
-}
-foreach {name master location orient status connections} $fill {
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation {*}$location
-  $inst setPlacementStatus $status
-  foreach connection $connections {
-    lassign $connection pin net
-    if {$net ne "NULL"} {
-      [$inst findITerm $pin] connect $net
-    }
-  }
-}
-report_time "held nets and fill back"
+report_time "held nets back"
 
 # CHECK
 # The router judged the new wires against the held nets' special shapes. The same check on the restored database

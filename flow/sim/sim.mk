@@ -15,7 +15,8 @@ SIM_CELLS := $(SIM_BUILD)/cells/asap7_cells.v
 
 SIM_PYTHON := cd $(SIM_ROOT) && python3
 
-.PHONY: scan-sim scan-sim-tile scan-sim-cluster reset-sim reset-sim-tile reset-sim-cluster bist-sim sim-place-netlists
+.PHONY: scan-sim scan-sim-tile scan-sim-cluster reset-sim reset-sim-tile reset-sim-cluster bist-sim sim-place-netlists \
+	fence-ports-sim fence-ports-case
 
 # CELL LIBRARY
 $(SIM_CELLS): $(SIM_ROOT)/scripts/sim/cells.py $(SIM_ROOT)/tb/tca_cell_models.sv
@@ -49,6 +50,20 @@ reset-sim-cluster: eco-src
 bist-sim: $(SIM_CELLS)
 	$(SIM_PYTHON) scripts/sim/bist_netlist.py --netlist $(SIM_CLUSTER_NETLIST) --tile-netlist $(SIM_TILE_NETLIST) \
 		--cells $(SIM_CELLS) --work $(SIM_BUILD)/bist --seed $(SIM_SEED) --threads $(SIM_THREADS)
+
+# TILE PORTS
+# The cluster bench built with its checks at the tiles' ports: a tile forced
+# faulty, and the reset, descriptor and drain checks of the fence run. The case
+# is a column that leaves a fenced tile's read stream stalled.
+fence-ports-sim: eco-src
+	$(SIM_PYTHON) scripts/sim/fence_ports.py --design $(SIM_CLUSTER_DESIGN) --work $(SIM_BUILD)/fence_ports \
+		--threads $(SIM_THREADS)
+
+fence-ports-case: eco-src
+	if $(SIM_PYTHON) scripts/sim/fence_ports.py --design $(SIM_CLUSTER_DESIGN) \
+		--work $(SIM_BUILD)/fence_ports_case --threads $(SIM_THREADS) --replace tests/cases/sim_fence_column_read_stalled.sv; \
+	then echo "sim_fence_column_read_stalled.sv: did not fail"; exit 1; \
+	else echo "sim_fence_column_read_stalled.sv: failed as expected"; fi
 
 # NETLISTS FROM THE PLACED DATABASES
 # For runs before the final netlists exist: make scan-sim SIM_TILE_NETLIST=build/sim/tca_tile_place.v ...
