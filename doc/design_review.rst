@@ -348,8 +348,8 @@ by cycle. The rows below are the faults shown and the change itself.
        masked at the column, its read beats are dropped, its queue is drained,
        and every wait for idle tiles ignores it.
      - cluster fence, with a tile kept busy by a response that the fabric
-       withholds; the extra bench's fence_fault, with the outputs of
-       ``u_tile_5`` forced
+       withholds; ``make fence-ports-sim`` (the cluster bench built with its
+       checks at the tiles' ports), with the outputs of ``u_tile_5`` forced
    * - F2
      - With the fence held in the register block, an edge right behind a
        ``FENCE`` write passed the decoder before the bit came back from the
@@ -373,8 +373,8 @@ by cycle. The rows below are the faults shown and the change itself.
        when the drain ends before a release.
      - medium
      - The interface bounds the drain at 1,024 cycles without BIST.
-     - cluster fence, a release at that bound with 128 edges queued; the
-       extra bench's fence, at the tile's descriptor port
+     - cluster fence, a release at the drain rate's bound with 128 edges
+       queued; ``make fence-ports-sim``, at the tile's descriptor port
 
 The model tests in this table pass under pytest. They were also seen to fail
 on a copy of the model with the plan's admission rule, where the 40-ID case

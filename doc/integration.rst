@@ -17,6 +17,11 @@ inputs are those of bea338e. Release 1.0 (commit f2dd36d) signed off the tile
 only. Every cluster figure rests on the tile's views and on the SRAM's
 typical-only model, so it is an estimate.
 
+Release 1.2 adds the tile fence (see Fencing a tile) as an ECO on the routed
+cluster of release 1.1, with the tile unchanged. It is not released yet: the
+one ``make signoff`` from a clean checkout that marks it has not run. Until it
+has, the hand-off views of release 1.1 are the ones to integrate.
+
 Placement and pins
 ------------------
 
@@ -308,7 +313,11 @@ Hand-off views
 
 ``make handoff`` copies the views of the last routed run of each level into
 ``build/handoff/`` and reads them back in a fresh session. It never rebuilds a
-level, so ``make tile-gds cluster-gds`` must have run first.
+level, so ``make tile-gds cluster-eco-gds`` must have run first. From release
+1.2 on, every cluster view comes from the fence ECO's database
+(``build/tca_cluster_eco/final``). Its pins, pin order, outline and the tile
+views are those of release 1.1; the GDS, netlist, SPEF, chain order and the
+cluster's Liberty models change with the ECO.
 
 .. list-table::
    :header-rows: 1

@@ -18,7 +18,8 @@ ECO_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
 eco_inputs_src := $(ECO_ROOT)/eco/fence.patch $(ECO_ROOT)/eco/design_json.py $(ECO_ROOT)/design.json \
 	$(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/tb/*.sv $(ECO_ROOT)/model/*.py $(ECO_ROOT)/constraints/*) \
 	$(ECO_ROOT)/flow/cluster/config.mk
-eco_inputs_fence := $(addprefix $(ECO_ROOT)/eco/,fence.tcl fence_cells.tcl route_changed.tcl fence_finish.tcl) $(CLUSTER_COMMON) \
+eco_inputs_fence := $(addprefix $(ECO_ROOT)/eco/,fence.tcl fence_cells.tcl wire_shapes.tcl route_changed.tcl fence_extract.tcl \
+	fence_finish.tcl) $(ECO_ROOT)/flow/cluster/eco_vt.tcl $(CLUSTER_COMMON) \
 	$(ECO_ROOT)/flow/cluster/route_layers.tcl $(CLUSTER_SDC)
 
 .PHONY: eco-stamp-force eco-src eco-synth eco-start-check cluster-eco-fence cluster-eco-gds
@@ -65,18 +66,36 @@ cluster-eco-fence: $(ECO_BUILD)/final/6_final.odb
 
 $(ECO_BUILD)/final/6_final.odb: $(CLUSTER_BUILD)/final/6_final.odb $(ECO_STAMPS)/fence.sha $(TILE_VIEW_FILES)
 	$(MAKE) eco-start-check
-	mkdir -p $(ECO_BUILD)/route
 	cd $(ECO_ROOT) && ECO_START=$(CLUSTER_BUILD)/final/6_final.odb ECO_START_SPEF=$(CLUSTER_BUILD)/final/6_final.spef \
 	  ECO_CHAINS=$(CLUSTER_BUILD)/scan/chains.txt \
 	  $(ECO_OPENROAD) eco/fence.tcl > $(ECO_BUILD)/fence.log 2>&1 \
 	  || (grep -v STA-1111 $(ECO_BUILD)/fence.log | tail -20; exit 1)
-	cd $(ECO_ROOT) && ROUTE_INPUT=$(ECO_BUILD)/fence_placed.def ROUTE_GUIDES=$(ECO_BUILD)/fence_placed.guide \
-	  ROUTE_OUTPUT=$(ECO_BUILD)/fence_routed.odb \
-	  ROUTE_NEW_CELLS=$(ECO_BUILD)/fence_cells.txt ROUTE_WORK=$(ECO_BUILD)/route $(ECO_OPENROAD) eco/route_changed.tcl > $(ECO_BUILD)/route.log 2>&1 \
-	  || (grep -v STA-1111 $(ECO_BUILD)/route.log | tail -20; exit 1)
+	cp $(ECO_BUILD)/fence_placed.def $(ECO_BUILD)/route_0.def
+	cp $(ECO_BUILD)/fence_placed.guide $(ECO_BUILD)/route_0.guide
+	rm -f $(ECO_BUILD)/route_0.violating
+	cd $(ECO_ROOT) && for round in 1 2 3; do \
+	  last=$$((round - 1)); \
+	  if [ $$round -gt 1 ] && [ ! -s $(ECO_BUILD)/route_$$last.violating ]; then break; fi; \
+	  mkdir -p $(ECO_BUILD)/route_$$round; \
+	  release=; if [ $$round -gt 1 ]; then release="ROUTE_RELEASE=$(ECO_BUILD)/route_$$last.violating"; fi; \
+	  env $$release ROUTE_INPUT=$(ECO_BUILD)/route_$$last.def ROUTE_GUIDES=$(ECO_BUILD)/route_$$last.guide \
+	    ROUTE_OUTPUT=$(ECO_BUILD)/route_$$round.odb ROUTE_NEW_CELLS=$(ECO_BUILD)/fence_cells.txt \
+	    ROUTE_WORK=$(ECO_BUILD)/route_$$round $(ECO_OPENROAD) eco/route_changed.tcl > $(ECO_BUILD)/route_$$round.log 2>&1 \
+	    || { grep -v STA-1111 $(ECO_BUILD)/route_$$round.log | tail -20; exit 1; }; \
+	  cp $(ECO_BUILD)/route_$$round/violating_nets.txt $(ECO_BUILD)/route_$$round.violating; \
+	  cp $(ECO_BUILD)/route_$$round.odb $(ECO_BUILD)/fence_routed.odb; \
+	done; \
+	if [ -s $(ECO_BUILD)/route_$$round.violating ]; then echo "route: violations left after three rounds"; fi
+	cd $(ECO_ROOT) && $(ECO_OPENROAD) eco/fence_extract.tcl > $(ECO_BUILD)/extract.log 2>&1 \
+	  || (grep -v STA-1111 $(ECO_BUILD)/extract.log | tail -20; exit 1)
+	cd $(ECO_ROOT) && for step in vt_func vt_shift_slow vt_shift_fast; do \
+	  case $$step in vt_shift_slow) corners=slow;; vt_shift_fast) corners=fast;; *) corners="slow fast";; esac; \
+	  ECO_STEP=$$step FLOW_CORNERS="$$corners" CLUSTER_BUILD=$(ECO_BUILD)/vt $(ECO_OPENROAD) flow/cluster/eco_vt.tcl \
+	    > $(ECO_BUILD)/vt/eco_$$step.log 2>&1 || { tail -20 $(ECO_BUILD)/vt/eco_$$step.log; exit 1; }; \
+	done
 	cd $(ECO_ROOT) && $(ECO_OPENROAD) eco/fence_finish.tcl > $(ECO_BUILD)/finish.log 2>&1 \
 	  || (grep -v STA-1111 $(ECO_BUILD)/finish.log | tail -20; exit 1)
-	grep -h '^eco:\|^route_changed:\|DRT-0199' $(ECO_BUILD)/fence.log $(ECO_BUILD)/route.log \
+	grep -h '^eco:\|^route_changed:\|DRT-0199' $(ECO_BUILD)/fence.log $(ECO_BUILD)/route_*.log $(ECO_BUILD)/vt/eco_*.log \
 	  | tee $(ECO_BUILD)/fence_report.txt | grep -v '^eco: cell'
 
 cluster-eco-gds: $(ECO_BUILD)/final/6_final.gds

@@ -125,10 +125,12 @@ for {set column 0} {$column < 4} {incr column} {
     set open [qn_of_inst $flop]
     set fenced_tile [gate INVx1_ASAP7_75t_R ${prefix}_on $open]
 
-    splice_load_pin [iterm_of $tile rst] OR2x2_ASAP7_75t_R ${prefix}_reset $fenced_tile
+    # The tile's reset reaches its rd_ready within the cycle, and rd_ready loads the whole read buffer, so the two
+    # gates on that path are SLVT: sign-off read it up to 32 ps short with RVT and LVT gates.
+    splice_load_pin [iterm_of $tile rst] OR2x2_ASAP7_75t_SL ${prefix}_reset $fenced_tile
     splice_driver [net_of_pin $tile fetch_valid] AND2x2_ASAP7_75t_R ${prefix}_fetch $open
     splice_driver [net_of_pin $tile res_valid] AND2x2_ASAP7_75t_R ${prefix}_result $open
-    splice_driver [net_of_pin $tile rd_ready] OR2x2_ASAP7_75t_R ${prefix}_read $fenced_tile
+    splice_driver [net_of_pin $tile rd_ready] OR2x2_ASAP7_75t_SL ${prefix}_read $fenced_tile
     splice_driver [net_of_pin $tile desc_ready] OR2x2_ASAP7_75t_R ${prefix}_descriptor $fenced_tile
     splice_driver [net_of_pin $tile res_idle] OR2x2_ASAP7_75t_R ${prefix}_idle_in $fenced_tile
     for {set bit 0} {$bit < 3} {incr bit} {

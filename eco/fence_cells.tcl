@@ -238,11 +238,13 @@ proc fill_remove {} {
   }
 }
 
-# Every cell that the start did not hold, repair buffers included, keeps its place.
+# Every cell that the start did not hold, repair buffers included, keeps its place, and so does every old cell that
+# repair sized in place.
 proc fill_restore {fill} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::eco_placed [$inst getName]]} continue
+    set name [$inst getName]
+    if {[dict exists $::eco_placed $name] && [lindex [dict get $::eco_placed $name] 0] eq [[$inst getMaster] getName]} continue
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }

@@ -1,7 +1,23 @@
 source flow/common/asap7_liberty.tcl
 source flow/cluster/views.tcl
 
-read_db $::env(ECO_BUILD)/fence_routed.odb
+read_db $::env(ECO_BUILD)/vt/eco_vt.odb
+set block [ord::get_db_block]
+
+# CORE AND SUPPLY CONNECTIONS
+# The route read the design as DEF, which gives the core from the rows and
+# keeps no global connection rule, so both are set again as the floorplan set
+# them: the core is the die, cut down to whole sites and rows.
+set die [$block getDieArea]
+set site [[lindex [$block getRows] 0] getSite]
+set core_x [expr {[$die dx] / [$site getWidth] * [$site getWidth]}]
+set core_y [expr {[$die dy] / [$site getHeight] * [$site getHeight]}]
+set core [odb::Rect]
+$core init [$die xMin] [$die yMin] [expr {[$die xMin] + $core_x}] [expr {[$die yMin] + $core_y}]
+$block setCoreArea $core
+puts "finish: core [ord::dbu_to_microns $core_x] x [ord::dbu_to_microns $core_y] um"
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 
 # FILL
 # New fill goes only into the gaps that the new cells left in the release's fill.

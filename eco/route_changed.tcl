@@ -18,7 +18,23 @@ source eco/wire_shapes.tcl
 
 # CHANGED AND HELD NETS
 # The incremental global route took up the wires of every net whose pins changed, so a signal or clock net without
-# a wire is a changed net and every net with one is held.
+# a wire is a changed net and every net with one is held. A further round takes up the wires of the nets that the
+# last round's router left in a violation (ROUTE_RELEASE).
+if {[info exists ::env(ROUTE_RELEASE)]} {
+  set stream [open $::env(ROUTE_RELEASE)]
+  set taken 0
+  foreach name [split [read $stream] \n] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "route_changed: no net $name to release" }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  close $stream
+  puts "route_changed: $taken nets taken up after the last round's violations"
+}
 set changed {}
 set held {}
 foreach net [$block getNets] {
@@ -146,8 +162,9 @@ puts "route_changed: $special_shapes special shapes, $held_guides guides dropped
 report_time "held nets special"
 
 # DETAILED ROUTE
+# A violation that twenty iterations leave is taken up in a further round with its nets released.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $work/route_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $work/route_drc.rpt -or_seed 42 -droute_end_iter 20 -verbose 1
 report_time "detailed route"
 
 # HELD NETS BACK
@@ -166,5 +183,29 @@ report_time "held nets back"
 drt::check_drc -output_file $work/check_drc.rpt
 report_time "design rule check"
 
+# GUIDES BACK
+# Every net gets its guides again, so that a further round can route any of them.
+foreach net [$block getNets] {
+  $net clearGuides
+}
+read_guides $::env(ROUTE_GUIDES)
+
 write_db $::env(ROUTE_OUTPUT)
+write_def [file rootname $::env(ROUTE_OUTPUT)].def
+write_guides [file rootname $::env(ROUTE_OUTPUT)].guide
+
+# VIOLATIONS LEFT
+# Every net that the router's report names is written for a further round.
+set stream [open $work/route_drc.rpt]
+set violating {}
+foreach line [split [read $stream] \n] {
+  foreach word [regexp -all -inline {net:\S+} $line] {
+    dict set violating [string range $word 4 end] 1
+  }
+}
+close $stream
+set out [open $work/violating_nets.txt w]
+puts -nonewline $out [join [dict keys $violating] \n]
+close $out
+puts "route_changed: [dict size $violating] nets in the router's violations"
 report_time "written"

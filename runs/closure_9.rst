@@ -106,3 +106,103 @@ Function
   which the interface forbids, and then only makes a released, idle tile read
   idle one cycle earlier. No test at the ports can reach it, so it stays
   listed.
+
+The ECO run on release 1.1's databases
+---------------------------------------
+
+The stages ran on a copy of the build of ``make signoff`` at 9c165be, whose
+start database and netlist match ``runs/release_1.1.md5`` (``eco start:
+release 1.1 by checksum``). They ran one by one with the scripts of 193f720
+and the fixes that followed it, in the order that ``eco/eco.mk`` now gives;
+the commit after this record holds every script as run, except as noted.
+
+* ``eco/fence.tcl``: 221 cells of the change and 45 from repair, 266 in all;
+  117,521 clock shapes on M1 to M3 blocked for placement; 31 old cells sized
+  in place by repair and 5 sizes set back for lack of room; chains 1,946,
+  1,949, 1,937 and 1,935 stages. The flow's own timing read setup 0.0 ps (the
+  lockup latches) and hold +4.5 ps at FF after repair.
+* Routing of the changed nets with the rest held: round 1 released 490 held
+  data nets that crowd a new pin (no clock net) and ended with 8 violations
+  on M2 between four nets; round 2 took those four up and left 2; round 3
+  took those two up and ended at 0. Round 1 ran 64 router iterations, which
+  the recipe now cuts to 20, since none of the last 40 mended anything.
+* The release's threshold-voltage step on the result swapped 1 cell for setup
+  at the flow's margin.
+* The fill put back by ``eco/fence.tcl`` overlapped the 31 old cells that
+  repair had sized in place (21 fill cells), and the finish stage set neither
+  the core nor the supply connections that the DEF route had lost. The
+  commit fixes all three; in this run the overlapping fill was taken out by
+  hand before the finish, and the finish ran with its fixes.
+
+``signoff run signoff/tca_cluster_eco.toml`` on the result (here without
+``../shared/lock``, so the lock was not compared)::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  slack        61 of 63 items passed
+        fail setup/func/SS: -0.014936 ns (at least 0), u_column_2.tile_rst$_DFF_P_/QN to
+        u_column_2.g_read[1].u_read.out_data[123]$_DFF_P_/D; 28 of 17610 endpoints miss, by 0.2312 ns in all
+
+The missing path runs from a column's tile reset register through the new OR
+on tile 6's ``rst``, the tile's reset-to-``rd_ready`` arc (246.6 ps), the new
+OR on ``rd_ready`` and two hold buffers of release 1.1 into the 128 data
+registers of the tile's read buffer. The flow's own timing reads this path
+with more than 30 ps to spare, so neither repair nor the threshold-voltage
+step touched it. Swapping the new OR and the two hold buffers to SLVT by hand
+(``signoff run --only slack`` on that copy) moved the worst to -3.7 ps on 4
+endpoints of tile 0's read buffer, the same structure, with hold still met
+(worst +1.3 ps). The commit therefore places both ORs of every tile in SLVT;
+that has not been run yet.
+
+``make eco-slack`` on the same databases (release 1.1 against this run):
+
+   
+   Slacks are in ps. An endpoint has moved when its slack changed by more than 2 ps. 336 endpoints exist in one release only.
+   
+   =======  ======  =====  ========  =========  =========  ===================  ====================  =============  ===============
+   Mode     Corner  Check  Compared  Worst 1.1  Worst 1.2  Moved in data cones  Moved, clock changed  Moved outside  Largest outside
+   =======  ======  =====  ========  =========  =========  ===================  ====================  =============  ===============
+   func     slow    setup  17704     0.00       -14.94     1900                 110                   3272           -39.46
+   func     slow    hold   17701     22.91      25.37      377                  103                   2108           37.36
+   func     fast    setup  17704     0.00       0.00       912                  77                    1792           26.21
+   func     fast    hold   17701     7.13       7.18       542                  129                   1619           -19.94
+   shift    slow    setup  17757     0.00       0.00       1870                 114                   3423           -39.46
+   shift    slow    hold   17754     25.89      30.31      733                  99                    2783           37.36
+   shift    fast    setup  17757     0.00       0.00       1896                 82                    2589           27.44
+   shift    fast    hold   17754     7.16       1.28       1162                 124                   2340           -20.98
+   capture  slow    setup  25561     0.00       -14.94     2354                 149                   9325           -39.46
+   capture  slow    hold   25558     22.91      25.37      911                  142                   8687           37.36
+   capture  fast    setup  25561     0.00       0.00       1347                 116                   7752           26.21
+   capture  fast    hold   25558     7.13       7.18       1039                 168                   7813           -19.94
+   =======  ======  =====  ========  =========  =========  ===================  ====================  =============  ===============
+
+This is a listed miss. Outside the cones whose connections the ECO changed,
+thousands of endpoints move by more than 2 ps, by up to 39.5 ps, against the
+request's bound of 2 ps. The comparison counts only nets whose pins changed as
+changed. The 490 held nets that the route released and routed again, all of
+them data nets, are not yet counted, and the largest moves seen lie behind
+them (for example ``u_column_2.g_desc[0].desc_data[39]``, arrival +51 ps).
+Column 2's registers also take about 7 ps more clock latency, where the new
+flops joined its leaf nets. Separating the rerouted nets in the comparison,
+and keeping fewer wires off new pins (placing new cells clear of held M2
+wires, as the clock wires are kept clear now), are the next steps.
+
+Open
+----
+
+* Setup at SS in func and capture, -14.9 ps on 28 endpoints (tile 6's read
+  buffer), and -3.7 ps on 4 endpoints of tile 0's after three swaps; the
+  commit's SLVT reset and ready gates are not yet judged.
+* The endpoint comparison's moves outside the changed cones, above.
+* The DRC, LVS, IR and clock items of this run are given in the README as the
+  run left them.
+* The one ``make signoff`` from a clean checkout that would mark release 1.2,
+  with ``runs/signoff.csv`` recorded again from it, has not run.
+* Mutant survivor ``taken_recently[0]`` bit 1 of column 2, reasoned above.
+* Review finding T3 stays open in this release, as its fix changes a tile
+  build input.

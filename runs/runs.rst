@@ -290,6 +290,16 @@ are estimates.
      - as bea338e
      - tile SIGNOFF PASS (28 passed), cluster SIGNOFF PASS (30 passed, slack 63 of 63), lock compared; flat timing and every script pass; 3 h 25 min
      - closure_8.rst
+   * - fence ECO on the databases of 9c165be (release 1.2 in progress)
+     - cluster
+     - ECO placed, routed in three rounds with other wires held, threshold-voltage step, full sign-off
+     - -14.9 (28 endpoints, tile 6's read buffer) / 0.0 (latches)
+     - -231.2
+     - +1.3 (worst in the endpoint comparison, shift at FF); sign-off hold items pass
+     - not applicable (incremental global route)
+     - 0 (router, third round)
+     - 266 cells added, 0 moved or removed, 31 sized in place; SIGNOFF FAIL on slack alone among the checks listed in closure_9.rst
+     - closure_9.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and

@@ -13,13 +13,14 @@ times in `tca_cluster`.
 
 ## Status
 
-**Release 1.1 is signed off at both levels.** `make signoff` at 9c165be, from
-a clean checkout with an empty `build/` and an empty pending list, gave
-SIGNOFF PASS for `tca_tile` and `tca_cluster` with the lock compared, and
-every project script passed, flat timing, the scan shift simulation of every
-chain and BIST on the final netlist included. `make handoff` on its databases
-read every view back. Its routed databases and netlists are byte-identical to
-those of `make signoff` at bea338e, the last commit that changed a build input.
+**Release 1.1 is signed off at both levels. Release 1.2, the tile fence, is
+built as an ECO and judged, but not signed off or released.** Release 1.2
+adds the `FENCE` register and error code 4, so that firmware can fence a tile
+that fails production test (Drava-TCA interface, Fenced tiles). It is made on
+the routed cluster database of release 1.1 by `make cluster-eco-fence`, with
+the RTL and bench change as `eco/fence.patch` on a copy of the frozen sources
+and the tile unchanged ([runs/closure_9.rst](runs/closure_9.rst)). The one
+`make signoff` from a clean checkout that marks release 1.2 has not run yet.
 
 | release | commit | build inputs of | `tca_tile` | `tca_cluster` |
 |---|---|---|---|---|
@@ -32,6 +33,21 @@ those of `make signoff` at bea338e, the last commit that changed a build input.
 | `signoff run` at 65a2bde on the databases of bea338e | (not run) | SIGNOFF PASS (29 passed, lock compared; slack 63 of 63) |
 | `make signoff` at 9c165be, clean checkout (release 1.1) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed; slack 63 of 63) |
 | `signoff run --release` at 9c165be on the same databases | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed) |
+| fence ECO on release 1.1's databases with the scripts of this commit but for the fixes noted in runs/closure_9.rst, `signoff run signoff/tca_cluster_eco.toml` | (release 1.1's) | SIGNOFF FAIL: slack -14.9 ps at SS in func and capture (28 endpoints); frozen, equivalence, bench, coverage, mutants, gate simulation, grid and IR pass |
+
+The ECO adds 266 cells to release 1.1's cluster (221 of the change, 24 of them
+scan flops, and 45 from repair), moves and removes none, sizes 31 old cells in
+place, and routes its changed nets with every other wire held, 490 wires that
+crowd a new pin apart. On that database the sign-off command passed the
+frozen check (placement, clock tree, pins, pin order, outline), equivalence
+with the resynthesized RTL, the bench, coverage (100% of lines, 99.67% of
+branches), mutants (29 of 30 and 20 of 20), gate simulation, the grid and
+IR, and missed setup by 14.9 ps on the path from a column's tile reset through
+a fenced tile's new reset and ready gates into its read buffer, which the
+flow's own timing reads as met. The scan chains hold 1,935 to 1,949 stages.
+The tile-port bench with a tile forced faulty passed (`make fence-ports-sim`).
+The pending list and [runs/closure_9.rst](runs/closure_9.rst) give every
+figure, what was not yet run, and the next steps.
 
 Release 1.0's figures come from `make signoff` at c846882 (records in
 [runs/closure_3.rst](runs/closure_3.rst) and
@@ -109,6 +125,9 @@ Closed:
 
 Open:
 
+- release 1.2 (tile fence): not signed off, see the ECO run above and
+  [runs/closure_9.rst](runs/closure_9.rst); the one `make signoff` from a
+  clean checkout that would mark it has not run
 - the flow's own chain file numbers the top chains 0 to 3 (review finding T3)
 
 ## Use
@@ -118,7 +137,8 @@ The test command, which CI runs through `.ci/run`:
     make -j2 check
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage` and
-the mutant check at both levels, the four-state reset simulation, the tile
+the mutant check at both levels (the cluster's on the fence ECO's patched
+RTL), the four-state reset simulation, the tile-port bench of the fence, the tile
 through global placement, `signoff run --early` on the placed tile and on the
 synthesized cluster, and the floorplan and scan check. Other targets:
 
@@ -126,6 +146,10 @@ synthesized cluster, and the floorplan and scan check. Other targets:
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels, then every script below; 3 h 25 min at 9c165be |
 | `make tile-gds`, `make cluster-gds` | one level to GDS in `build/tca_tile/final/` or `build/tca_cluster/final/` |
+| `make cluster-eco-fence cluster-eco-gds` | the fence ECO on the routed cluster of release 1.1, to GDS in `build/tca_cluster_eco/final/` |
+| `make eco-src eco-synth` | the patched copy of the RTL and bench in `build/eco/src/`, and its synthesis for equivalence |
+| `make eco-slack` | the slack of every endpoint in releases 1.1 and 1.2, each mode at SS and FF, compared |
+| `make fence-ports-sim` | the cluster bench with its checks at the tiles' ports, a tile forced faulty among them |
 | `make handoff` | GDS, abstract, Liberty per corner, netlists, SPEF, SDC and chain order in `build/handoff/` |
 | `make scan-sim reset-sim bist-sim` | scan shift through every chain, four-state reset, BIST on the final netlist |
 | `make port-reference` | each mode's port reference against the mean clock arrival at the registers behind each input stream, at SS |
@@ -160,4 +184,5 @@ committed files, and a stage reruns when the content of its inputs changes.
 | `signoff/` | sign-off configurations, the specification's limits and pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `formal/` | SymbiYosys proofs that surviving tile mutants change no output |
+| `eco/` | the fence ECO: RTL and bench patch, ECO stages on the routed cluster, picture |
 | `runs/` | run table, run records, layout pictures, IR maps, recorded figures |
