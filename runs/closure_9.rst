@@ -144,6 +144,13 @@ the commit after this record holds every script as run, except as noted.
    PASS  coverage     5 of 5 items passed
    PASS  mutants      2 of 2 items passed
    PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       27 of 27 items passed
+   PASS  sdc          32 of 32 items passed
+   FAIL  routing      5 of 7 items passed
+        fail rules/Corner_Spacing/M2: 94 in .../routing/violations.txt: _00045_ and _01254_ at 66.215 154.305 um, ...
+        fail rules/Corner_Spacing/M3: 127 in .../routing/violations.txt: _00022_ and net23382 at 76.455 147.506 um, ...
    FAIL  slack        61 of 63 items passed
         fail setup/func/SS: -0.014936 ns (at least 0), u_column_2.tile_rst$_DFF_P_/QN to
         u_column_2.g_read[1].u_read.out_data[123]$_DFF_P_/D; 28 of 17610 endpoints miss, by 0.2312 ns in all
@@ -192,15 +199,24 @@ flops joined its leaf nets. Separating the rerouted nets in the comparison,
 and keeping fewer wires off new pins (placing new cells clear of held M2
 wires, as the clock wires are kept clear now), are the next steps.
 
+The routing misses are corner spacing between a wire that the ECO routed and
+one that it held. The router judged the new wires against the held nets'
+special shapes, and corner spacing is not applied to those; its own check of
+the restored database (``drt::check_drc``) also reported none, so the rounds
+could not take those nets up. Release 1.1 had none.
+
 Open
 ----
+
+* Routing rules: 221 corner-spacing misses on M2 and M3 between new and held
+  wires, above.
 
 * Setup at SS in func and capture, -14.9 ps on 28 endpoints (tile 6's read
   buffer), and -3.7 ps on 4 endpoints of tile 0's after three swaps; the
   commit's SLVT reset and ready gates are not yet judged.
 * The endpoint comparison's moves outside the changed cones, above.
-* The DRC, LVS, IR and clock items of this run are given in the README as the
-  run left them.
+* The DRC deck and the rtl check of this run had not ended when these records
+  were written.
 * The one ``make signoff`` from a clean checkout that would mark release 1.2,
   with ``runs/signoff.csv`` recorded again from it, has not run.
 * Mutant survivor ``taken_recently[0]`` bit 1 of column 2, reasoned above.

@@ -297,8 +297,8 @@ are estimates.
      - -231.2
      - +1.3 (worst in the endpoint comparison, shift at FF); sign-off hold items pass
      - not applicable (incremental global route)
-     - 0 (router, third round)
-     - 266 cells added, 0 moved or removed, 31 sized in place; SIGNOFF FAIL on slack alone among the checks listed in closure_9.rst
+     - 0 (router, third round); sign-off routing rules 221 (corner spacing, M2 and M3)
+     - 266 cells added, 0 moved or removed, 31 sized in place; SIGNOFF FAIL on slack and routing rules among the checks listed in closure_9.rst
      - closure_9.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
