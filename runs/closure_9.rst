@@ -151,9 +151,20 @@ the commit after this record holds every script as run, except as noted.
    FAIL  routing      5 of 7 items passed
         fail rules/Corner_Spacing/M2: 94 in .../routing/violations.txt: _00045_ and _01254_ at 66.215 154.305 um, ...
         fail rules/Corner_Spacing/M3: 127 in .../routing/violations.txt: _00022_ and net23382 at 76.455 147.506 um, ...
+   PASS  rtl          6 of 6 items passed
+   FAIL  drc          3 of 5 items passed
+        fail rule/M2.S.6: 84 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (241.65, 113.81) ...
+        fail rule/M3.S.6: 116 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (243.96, 111.14) ...
+   FAIL  record       18 of 19 items passed
+        fail excepted_endpoints: 15746, recorded as 15698 (within 0.02)
    FAIL  slack        61 of 63 items passed
         fail setup/func/SS: -0.014936 ns (at least 0), u_column_2.tile_rst$_DFF_P_/QN to
         u_column_2.g_read[1].u_read.out_data[123]$_DFF_P_/D; 28 of 17610 endpoints miss, by 0.2312 ns in all
+
+The verdict was ``SIGNOFF FAIL tca_cluster (not signed off): 26 passed;
+failed: routing, drc, slack, record``. Frozen figures: cells_added 266,
+cells_removed 0, cells_moved 0, cells_resized 31, nets_rerouted 963. IR drop
+1.1404% on VDD and 1.2554% on VSS (limit 2%) at 149.81 mW.
 
 The missing path runs from a column's tile reset register through the new OR
 on tile 6's ``rst``, the tile's reset-to-``rd_ready`` arc (246.6 ps), the new
@@ -215,8 +226,13 @@ Open
   buffer), and -3.7 ps on 4 endpoints of tile 0's after three swaps; the
   commit's SLVT reset and ready gates are not yet judged.
 * The endpoint comparison's moves outside the changed cones, above.
-* The DRC deck and the rtl check of this run had not ended when these records
-  were written.
+* The DRC deck's corner-to-corner misses (M2.S.6, M3.S.6), the layout side of
+  the routing misses.
+* runs/signoff.csv is recorded again only from the release run.
+* ``make handoff`` has not run on the ECO database, and the project's scripts
+  (flat timing, group clocks, settling, chains, IR in shift, scan shift, BIST
+  on the netlist) were not all run on this database: flat timing gave setup
+  -16.1 ps at SS in func, the path of the slack miss.
 * The one ``make signoff`` from a clean checkout that would mark release 1.2,
   with ``runs/signoff.csv`` recorded again from it, has not run.
 * Mutant survivor ``taken_recently[0]`` bit 1 of column 2, reasoned above.

@@ -33,7 +33,7 @@ and the tile unchanged ([runs/closure_9.rst](runs/closure_9.rst)). The one
 | `signoff run` at 65a2bde on the databases of bea338e | (not run) | SIGNOFF PASS (29 passed, lock compared; slack 63 of 63) |
 | `make signoff` at 9c165be, clean checkout (release 1.1) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed; slack 63 of 63) |
 | `signoff run --release` at 9c165be on the same databases | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed) |
-| fence ECO stages of 6b8f9a2 on release 1.1's databases, run before its SLVT reset and ready gates (runs/closure_9.rst), `signoff run signoff/tca_cluster_eco.toml` | (release 1.1's) | SIGNOFF FAIL: slack -14.9 ps at SS in func and capture (28 endpoints), routing rules (221 corner-spacing misses on M2 and M3 between new and held wires); frozen, equivalence, LVS, bench, coverage, mutants, gate simulation, grid, IR, clocks and constraints pass |
+| fence ECO stages of 6b8f9a2 on release 1.1's databases, run before its SLVT reset and ready gates (runs/closure_9.rst), `signoff run signoff/tca_cluster_eco.toml` | (release 1.1's) | SIGNOFF FAIL (26 passed): slack -14.9 ps at SS in func and capture (28 endpoints); routing rules and DRC, corner spacing on M2 and M3 between new and held wires (221 and 200); record (figures moved by the ECO); frozen, equivalence, rtl, LVS, bench, coverage, mutants, gate simulation, grid, IR (1.14% VDD, 1.26% VSS), clocks and constraints pass |
 
 The ECO adds 266 cells to release 1.1's cluster (221 of the change, 24 of them
 scan flops, and 45 from repair), moves and removes none, sizes 31 old cells in
@@ -47,7 +47,9 @@ column's tile reset through a fenced tile's new reset and ready gates into its
 read buffer, which the flow's own timing reads as met, and found 221
 corner-spacing misses between the wires that the ECO routed and those that it
 held, which the router, judging new wires against the held nets as special
-shapes, did not see. The scan chains hold 1,935 to 1,949 stages.
+shapes, did not see, and which the DRC deck also reports (M2.S.6 and
+M3.S.6). The frozen figures are 266 cells added, 0 removed, 0 moved, 31
+resized and 963 nets rerouted. The scan chains hold 1,935 to 1,949 stages.
 The tile-port bench with a tile forced faulty passed (`make fence-ports-sim`).
 The pending list and [runs/closure_9.rst](runs/closure_9.rst) give every
 figure, what was not yet run, and the next steps.
