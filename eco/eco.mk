@@ -18,8 +18,8 @@ ECO_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
 eco_inputs_src := $(ECO_ROOT)/eco/fence.patch $(ECO_ROOT)/eco/design_json.py $(ECO_ROOT)/design.json \
 	$(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/tb/*.sv $(ECO_ROOT)/model/*.py $(ECO_ROOT)/constraints/*) \
 	$(ECO_ROOT)/flow/cluster/config.mk
-eco_inputs_fence := $(addprefix $(ECO_ROOT)/eco/,fence.tcl fence_cells.tcl wire_shapes.tcl route_changed.tcl fence_extract.tcl \
-	fence_finish.tcl) $(ECO_ROOT)/flow/cluster/eco_vt.tcl $(CLUSTER_COMMON) \
+eco_inputs_fence := $(addprefix $(ECO_ROOT)/eco/,fence.tcl fence_cells.tcl wire_shapes.tcl route_changed.tcl route_check.tcl fence_extract.tcl \
+	fence_finish.tcl gate_enables.tcl fence_vt.tcl) $(ECO_ROOT)/flow/cluster/eco_vt.tcl $(CLUSTER_COMMON) \
 	$(ECO_ROOT)/flow/cluster/route_layers.tcl $(CLUSTER_SDC)
 
 .PHONY: eco-stamp-force eco-src eco-synth eco-start-check cluster-eco-fence cluster-eco-gds
@@ -59,6 +59,7 @@ eco-start-check:
 # Edits, placement and repair of the new cells and their global routes, then
 # the detailed route of the changed nets with every other wire held, then fill
 # and the final views.
+ECO_ROUTE_ROUNDS := 1 2 3 4 5
 ECO_OPENROAD := CLUSTER_FLOW=1 ECO_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) openroad -no_init -no_splash -exit \
 	-threads $(CLUSTER_THREADS)
 
@@ -73,7 +74,7 @@ $(ECO_BUILD)/final/6_final.odb: $(CLUSTER_BUILD)/final/6_final.odb $(ECO_STAMPS)
 	cp $(ECO_BUILD)/fence_placed.def $(ECO_BUILD)/route_0.def
 	cp $(ECO_BUILD)/fence_placed.guide $(ECO_BUILD)/route_0.guide
 	rm -f $(ECO_BUILD)/route_0.violating
-	cd $(ECO_ROOT) && for round in 1 2 3; do \
+	cd $(ECO_ROOT) && for round in $(ECO_ROUTE_ROUNDS); do \
 	  last=$$((round - 1)); \
 	  if [ $$round -gt 1 ] && [ ! -s $(ECO_BUILD)/route_$$last.violating ]; then break; fi; \
 	  mkdir -p $(ECO_BUILD)/route_$$round; \
@@ -82,20 +83,27 @@ $(ECO_BUILD)/final/6_final.odb: $(CLUSTER_BUILD)/final/6_final.odb $(ECO_STAMPS)
 	    ROUTE_OUTPUT=$(ECO_BUILD)/route_$$round.odb ROUTE_NEW_CELLS=$(ECO_BUILD)/fence_cells.txt \
 	    ROUTE_WORK=$(ECO_BUILD)/route_$$round $(ECO_OPENROAD) eco/route_changed.tcl > $(ECO_BUILD)/route_$$round.log 2>&1 \
 	    || { grep -v STA-1111 $(ECO_BUILD)/route_$$round.log | tail -20; exit 1; }; \
-	  cp $(ECO_BUILD)/route_$$round/violating_nets.txt $(ECO_BUILD)/route_$$round.violating; \
+	  ROUTE_OUTPUT=$(ECO_BUILD)/route_$$round.odb ROUTE_WORK=$(ECO_BUILD)/route_$$round \
+	    $(ECO_OPENROAD) eco/route_check.tcl > $(ECO_BUILD)/route_$$round.check.log 2>&1 \
+	    || { grep -v STA-1111 $(ECO_BUILD)/route_$$round.check.log | tail -20; exit 1; }; \
+	  grep -h '^route_check:' $(ECO_BUILD)/route_$$round.check.log; \
+	  cat $(ECO_BUILD)/route_$$round/violating_nets.txt <(echo) $(ECO_BUILD)/route_$$round/corner_nets.txt \
+	    | sed '/^$$/d' | sort -u > $(ECO_BUILD)/route_$$round.violating; \
 	  cp $(ECO_BUILD)/route_$$round.odb $(ECO_BUILD)/fence_routed.odb; \
 	done; \
-	if [ -s $(ECO_BUILD)/route_$$round.violating ]; then echo "route: violations left after three rounds"; fi
+	if [ -s $(ECO_BUILD)/route_$$round.violating ]; then echo "route: violations left after the last round"; fi
+	awk 1 $(ECO_BUILD)/route_*/changed_nets.txt $(ECO_BUILD)/route_*/released_nets.txt | sed '/^$$/d' | sort -u \
+	  > $(ECO_BUILD)/rerouted_nets.txt
 	cd $(ECO_ROOT) && $(ECO_OPENROAD) eco/fence_extract.tcl > $(ECO_BUILD)/extract.log 2>&1 \
 	  || (grep -v STA-1111 $(ECO_BUILD)/extract.log | tail -20; exit 1)
 	cd $(ECO_ROOT) && for step in vt_func vt_shift_slow vt_shift_fast; do \
 	  case $$step in vt_shift_slow) corners=slow;; vt_shift_fast) corners=fast;; *) corners="slow fast";; esac; \
-	  ECO_STEP=$$step FLOW_CORNERS="$$corners" CLUSTER_BUILD=$(ECO_BUILD)/vt $(ECO_OPENROAD) flow/cluster/eco_vt.tcl \
+	  ECO_STEP=$$step FLOW_CORNERS="$$corners" CLUSTER_BUILD=$(ECO_BUILD)/vt $(ECO_OPENROAD) eco/fence_vt.tcl \
 	    > $(ECO_BUILD)/vt/eco_$$step.log 2>&1 || { tail -20 $(ECO_BUILD)/vt/eco_$$step.log; exit 1; }; \
 	done
 	cd $(ECO_ROOT) && $(ECO_OPENROAD) eco/fence_finish.tcl > $(ECO_BUILD)/finish.log 2>&1 \
 	  || (grep -v STA-1111 $(ECO_BUILD)/finish.log | tail -20; exit 1)
-	grep -h '^eco:\|^route_changed:\|DRT-0199' $(ECO_BUILD)/fence.log $(ECO_BUILD)/route_*.log $(ECO_BUILD)/vt/eco_*.log \
+	grep -h '^eco:\|^route_changed:\|^route_check:\|^gate enables:\|DRT-0199' $(ECO_BUILD)/fence.log $(ECO_BUILD)/route_*.log $(ECO_BUILD)/vt/eco_*.log \
 	  | tee $(ECO_BUILD)/fence_report.txt | grep -v '^eco: cell'
 
 cluster-eco-gds: $(ECO_BUILD)/final/6_final.gds
@@ -111,13 +119,16 @@ $(ECO_BUILD)/final/6_final.gds: $(ECO_BUILD)/final/6_final.odb $(ECO_ROOT)/build
 # Setup and hold slack of every endpoint in both releases, each mode at each
 # corner, four sessions at a time. Every release 1.1 session writes its nets'
 # connections, and the release 1.2 session of the same mode and corner marks
-# the endpoints behind every net whose connections differ. The databases are
-# taken as they are and never rebuilt here.
+# the endpoints behind every net whose connections differ, then those behind
+# every other net whose wire the ECO routed again or whose extraction changed
+# by more than 0.1 fF. The databases are taken as they are and never rebuilt
+# here.
 ECO_SLACK := $(ECO_BUILD)/slack
 ECO_SLACK_OLD_ODB ?= $(CLUSTER_BUILD)/final/6_final.odb
 ECO_SLACK_OLD_SPEF ?= $(CLUSTER_BUILD)/final/6_final.spef
 ECO_SLACK_NEW_ODB ?= $(ECO_BUILD)/final/6_final.odb
 ECO_SLACK_NEW_SPEF ?= $(ECO_BUILD)/final/6_final.spef
+ECO_SLACK_REROUTED ?= $(ECO_BUILD)/rerouted_nets.txt
 ECO_SLACK_RUNS := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
 ECO_SLACK_SESSION = cd $(ECO_ROOT) && $(1) SLACK_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNERS=$(word 2,$(subst _, ,$*)) \
 	TILE_VIEWS=$(TILE_VIEWS) SLACK_OUT=$@ openroad -no_init -no_splash -exit -threads 4 scripts/endpoint_slack.tcl \
@@ -126,7 +137,9 @@ ECO_SLACK_SESSION = cd $(ECO_ROOT) && $(1) SLACK_MODE=$(word 1,$(subst _, ,$*)) 
 .PHONY: eco-slack
 eco-slack:
 	mkdir -p $(ECO_SLACK)
-	rm -f $(ECO_SLACK)/*.tsv $(ECO_SLACK)/*.net
+	rm -f $(ECO_SLACK)/*.tsv $(ECO_SLACK)/*.net $(ECO_SLACK)/wires.txt
+	python3 $(ECO_ROOT)/scripts/spef_changes.py $(ECO_SLACK_OLD_SPEF) $(ECO_SLACK_NEW_SPEF) --out $(ECO_SLACK)/extraction.txt
+	sort -u $(ECO_SLACK_REROUTED) $(ECO_SLACK)/extraction.txt > $(ECO_SLACK)/wires.txt
 	$(MAKE) -j 4 $(ECO_SLACK_RUNS:%=$(ECO_SLACK)/1.1_%.tsv) $(ECO_SLACK_RUNS:%=$(ECO_SLACK)/1.2_%.tsv)
 	python3 $(ECO_ROOT)/scripts/endpoint_slack_compare.py $(ECO_SLACK)/1.1 $(ECO_SLACK)/1.2 \
 	  --rst $(ECO_SLACK)/compare.rst --moved $(ECO_SLACK)/moved.txt --single $(ECO_SLACK)/single.txt
@@ -137,8 +150,9 @@ $(ECO_SLACK)/1.1_%.tsv:
 	grep -h '^connections\|^cones\|^endpoints' $(basename $@).log
 
 $(ECO_SLACK)/1.2_%.tsv: $(ECO_SLACK)/1.1_%.tsv
-	$(call ECO_SLACK_SESSION,SLACK_ODB=$(ECO_SLACK_NEW_ODB) SLACK_SPEF=$(ECO_SLACK_NEW_SPEF) SLACK_REFERENCE=$(basename $<).net)
-	grep -h '^connections\|^cones\|^endpoints' $(basename $@).log
+	$(call ECO_SLACK_SESSION,SLACK_ODB=$(ECO_SLACK_NEW_ODB) SLACK_SPEF=$(ECO_SLACK_NEW_SPEF) SLACK_REFERENCE=$(basename $<).net \
+	  SLACK_WIRES=$(ECO_SLACK)/wires.txt)
+	grep -h '^connections\|^cones\|^wires\|^endpoints' $(basename $@).log
 
 # PICTURE
 # The routed cluster from its GDS, M4 to M7, with each ECO cell marked.

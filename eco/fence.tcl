@@ -173,13 +173,18 @@ legalise_new_cells
 
 # REPAIR OF THE NEW NETS
 # Every old net is held, so repair can only size the drivers of new nets and
-# buffer the new nets. The new paths are short, so hold is what they need.
-# Old nets keep the release's extraction, new nets take placement estimates,
-# and the test controls stay free as in every session of the flow.
+# buffer the new nets. Most new paths are short, so hold is what they need,
+# but a fenced tile's reset and read gates sit on the path from a column's
+# tile reset register through the tile into its read buffer. Old nets keep
+# the release's extraction, new nets take placement estimates, and the clock
+# gates' enables stay at X (eco/gate_enables.tcl).
 estimate_parasitics -placement
 read_spef $::env(ECO_START_SPEF)
 set ::clock_tree_built 1
+source eco/gate_enables.tcl
+release_gate_enables
 read_sdc constraints/tca_cluster_func.sdc
+hold_closed_gates
 set_propagated_clock [all_clocks]
 set new_cells [dict create]
 foreach inst $::fence_cells { dict set new_cells [$inst getName] 1 }

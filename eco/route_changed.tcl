@@ -118,6 +118,23 @@ proc shape_near_pin {shape} {
   return 0
 }
 
+# CLOCK WIRES KEEP THEIR NEIGHBOUR TRACKS
+# The router keeps only the default spacing from a special shape, where the tree's own rule asks for more, and a new
+# wire on the next track adds coupling that moves a whole group's clock: in release 1.1's databases a column's clock
+# came 13 ps later. A held clock wire on M4 and above is therefore widened by its layer's pitch on each side for the
+# route, except where the widened shape would cover a pin of a changed net.
+proc clock_shape {shape} {
+  if {[llength $shape] != 5} { return $shape }
+  lassign $shape layer x1 y1 x2 y2
+  if {[$layer getRoutingLevel] < 4} { return $shape }
+  set pitch [$layer getPitch]
+  set wide [list [expr {$x1 - $pitch}] [expr {$y1 - $pitch}] [expr {$x2 + $pitch}] [expr {$y2 + $pitch}]]
+  if {[near_pin [$layer getName] {*}$wide]} { return $shape }
+  incr ::widened_clock_shapes
+  return [list $layer {*}$wide]
+}
+set widened_clock_shapes 0
+
 # HELD NETS AS SPECIAL NETS
 # The router rips up and reroutes the neighbours of the nets that it routes, whatever their wire type, but it never
 # touches a special net. Each held net therefore becomes special for the route, with its shapes as special wires,
@@ -143,7 +160,9 @@ foreach net $held {
     continue
   }
   set special_wire [odb::dbSWire_create $net ROUTED]
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   foreach shape $shapes {
+    if {$clock} { set shape [clock_shape $shape] }
     odb::dbSBox_create $special_wire {*}$shape NONE
     incr special_shapes
   }
@@ -158,7 +177,7 @@ set names [open $work/released_nets.txt w]
 puts $names [join [lsort $released] \n]
 close $names
 puts "route_changed: [llength $released] held nets released near new pins, listed in $work/released_nets.txt"
-puts "route_changed: $special_shapes special shapes, $held_guides guides dropped"
+puts "route_changed: $special_shapes special shapes, $widened_clock_shapes of them widened clock shapes, $held_guides guides dropped"
 report_time "held nets special"
 
 # DETAILED ROUTE
@@ -176,12 +195,6 @@ foreach {net wire} $held_wires {
   $wire attach $net
 }
 report_time "held nets back"
-
-# CHECK
-# The router judged the new wires against the held nets' special shapes. The same check on the restored database
-# confirms that the held wires were represented exactly.
-drt::check_drc -output_file $work/check_drc.rpt
-report_time "design rule check"
 
 # GUIDES BACK
 # Every net gets its guides again, so that a further round can route any of them.

@@ -83,11 +83,43 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   lappend references [format "# reference\t%s\t%s\t%.2f" $clock $label $arrival]
 }
 
+# CLOCK TREE BELOW A NET
+# The registers and blocks that a clock net reaches through the tree's buffers and gates.
+proc clock_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set onward {}
+      if {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {[$output isOutputSignal] && $next ne "NULL" && [$next getSigType] eq "CLOCK"} { lappend onward $next }
+        }
+      }
+      if {![llength $onward]} {
+        lappend leaves $inst
+        continue
+      }
+      foreach next $onward {
+        if {[dict exists $seen [$next getName]]} continue
+        dict set seen [$next getName] 1
+        lappend nets $next
+      }
+    }
+  }
+  return [lsort -unique $leaves]
+}
+
 # CHANGED CONES
 # The data cone is the fan-out, to endpoints, of every pin on a changed net
-# that carries no clock. A changed clock net is a leaf that gained or lost a
-# sink. Its sinks' own checks and the fan-out of their outputs are
-# clock-changed.
+# that carries no clock. Below a changed clock net (most often a leaf that
+# gained a sink), the checks of the registers and blocks that it clocks and
+# the fan-out of their outputs are clock-changed.
 set data_seeds {}
 set clock_nets {}
 foreach name $changed_nets {
@@ -99,9 +131,8 @@ foreach name $changed_nets {
   }
   if {[llength [get_pins -quiet $pins -filter "is_clock"]]} {
     lappend clock_nets $name
-    foreach pin $pins {
-      if {[get_property $pin direction] ne "input"} continue
-      set sink [get_cells -of_objects $pin]
+    foreach inst [clock_leaves $net] {
+      set sink [get_cells [$inst getName]]
       foreach other [get_pins -of_objects $sink -filter "direction == input"] {
         set clock_sinks([get_full_name $other]) 1
       }
@@ -114,6 +145,43 @@ foreach name $changed_nets {
 foreach pin [expr {[llength $data_seeds] ? [get_fanout -from $data_seeds -endpoints_only -flat] : {}}] {
   set data_cone([get_full_name $pin]) 1
 }
+
+# REROUTED AND RE-EXTRACTED NETS
+# A net whose pins stayed but whose wire was routed again, or whose extraction changed because a new wire runs beside
+# it, changes its own delay and its driver's load (SLACK_WIRES lists both kinds). Behind a data net the endpoints form
+# a cone of their own. Behind a clock net, as behind a changed one, the checks and launches of the registers and
+# blocks that it clocks are clock-changed.
+set wire_seeds {}
+set wires 0
+set wire_clocks 0
+if {[info exists ::env(SLACK_WIRES)] && $::env(SLACK_WIRES) ne ""} {
+  set stream [open $::env(SLACK_WIRES)]
+  set names [lsearch -all -inline -not -exact [split [read $stream] \n] ""]
+  close $stream
+  if {![llength $names]} { error "endpoint slack: $::env(SLACK_WIRES) lists no net" }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "endpoint slack: net $name of $::env(SLACK_WIRES) is not in the database" }
+    if {[$net isSpecial] || $name in $changed_nets} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      incr wire_clocks
+      foreach inst [clock_leaves $net] {
+        set cell [get_cells [$inst getName]]
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] { set clock_sinks([get_full_name $pin]) 1 }
+        lappend clock_seeds {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+      continue
+    }
+    incr wires
+    lappend wire_seeds {*}[lmap iterm [$net getITerms] {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    lappend wire_seeds {*}[lmap bterm [$net getBTerms] {sta::find_pin [$bterm getName]}]
+  }
+}
+foreach pin [expr {[llength $wire_seeds] ? [get_fanout -from $wire_seeds -endpoints_only -flat] : {}}] {
+  set wire_cone([get_full_name $pin]) 1
+}
+puts "wires: $wires data nets and $wire_clocks clock nets with the same pins and a new wire or extraction,\
+  [array size wire_cone] endpoints behind the data nets"
 foreach pin [expr {[info exists clock_seeds] ? [get_fanout -from $clock_seeds -endpoints_only -flat] : {}}] {
   set clock_sinks([get_full_name $pin]) 1
 }
@@ -123,7 +191,7 @@ puts "cones: [llength $data_seeds] data pins and [llength $clock_nets] clock net
 # Slack, arrival and required time of the worst path at the pin, in ps, over
 # every clock and path group. An unconstrained side is written as inf.
 set rows {}
-set counts {data 0 clock 0 - 0}
+set counts {data 0 clock 0 wire 0 - 0}
 foreach pin [sta::endpoints] {
   set name [get_full_name $pin]
   set vertex [lindex [$pin vertices] 0]
@@ -143,6 +211,8 @@ foreach pin [sta::endpoints] {
     set change data
   } elseif {[info exists clock_sinks($name)]} {
     set change clock
+  } elseif {[info exists wire_cone($name)]} {
+    set change wire
   } else {
     set change -
   }
@@ -156,4 +226,5 @@ puts $stream [join {endpoint setup_ps hold_ps setup_arrival_ps setup_required_ps
 foreach line $references { puts $stream $line }
 foreach row [lsort $rows] { puts $stream $row }
 close $stream
-puts "endpoints: $mode $corner [llength $rows], [dict get $counts data] in data cones, [dict get $counts clock] clock-changed only"
+puts "endpoints: $mode $corner [llength $rows], [dict get $counts data] in data cones, [dict get $counts clock] clock-changed only,\
+  [dict get $counts wire] behind new wires or extraction only"

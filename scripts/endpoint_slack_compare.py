@@ -9,7 +9,7 @@ CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
 HEADER = ["endpoint", "setup_ps", "hold_ps", "setup_arrival_ps", "setup_required_ps",
           "hold_arrival_ps", "hold_required_ps", "change"]
-CHANGES = ("data", "clock", "-")
+CHANGES = ("data", "clock", "wire", "-")
 
 
 class InputError(Exception):
@@ -130,10 +130,12 @@ def main():
                 worst_old = min(value[check][0] for value in old.values())
                 worst_new = min(value[check][0] for value in new.values())
                 rows.append([mode, corner, check, str(compared), text(worst_old), text(worst_new),
-                             str(counts["data"]), str(counts["clock"]), str(counts["-"]), text(largest)])
+                             str(counts["data"]), str(counts["clock"]), str(counts["wire"]), str(counts["-"]),
+                             text(largest)])
 
     heading = ["Mode", "Corner", "Check", "Compared", f"Worst {old_label}", f"Worst {new_label}",
-               "Moved in data cones", "Moved, clock changed", "Moved outside", "Largest outside"]
+               "Moved in data cones", "Moved, clock changed", "Moved, wire or extraction changed", "Moved outside",
+               "Largest outside"]
     widths = [max(len(row[i]) for row in rows + [heading]) for i in range(len(heading))]
     rule = "  ".join("=" * width for width in widths)
     with open(arguments.rst, "w") as stream:

@@ -227,4 +227,14 @@ eco-slack-case:
 	    echo "$$name: comparison did not fail with '$$message' (exit $$code)"; status=1; \
 	  fi; \
 	done; \
+	rm -f $(PHYS_BUILD)/cases/spef_changes.txt; \
+	python3 scripts/spef_changes.py tests/cases/spef_changes_unmapped.spef tests/cases/spef_changes_unmapped.spef \
+	  --out $(PHYS_BUILD)/cases/spef_changes.txt > $(PHYS_BUILD)/cases/spef_changes.log 2>&1; \
+	code=$$?; \
+	if [ $$code = 1 ] && grep -q "FAIL .*no name map" $(PHYS_BUILD)/cases/spef_changes.log \
+	  && [ ! -e $(PHYS_BUILD)/cases/spef_changes.txt ]; then \
+	  echo "spef_changes_unmapped: comparison failed as expected: $$(grep FAIL $(PHYS_BUILD)/cases/spef_changes.log)"; \
+	else \
+	  echo "spef_changes_unmapped: comparison did not fail with 'no name map' (exit $$code)"; status=1; \
+	fi; \
 	exit $$status
