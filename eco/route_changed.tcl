@@ -141,6 +141,8 @@ set widened_clock_shapes 0
 # and its own wire is detached and attached again afterwards, so that it comes back unchanged.
 # The router also reads the guides of special nets and then stops with DRT-0218, so the held nets lose their guides,
 # which nothing reads after the route.
+# Only the first round releases held wires near pins: later rounds find the wires that the first one routed there.
+set first_round [expr {![info exists ::env(ROUTE_RELEASE)]}]
 set held_wires {}
 set held_guides 0
 set released {}
@@ -148,7 +150,7 @@ set special_shapes 0
 foreach net $held {
   set shapes [wire_shapes $net]
   set crowding 0
-  foreach shape $shapes {
+  foreach shape [expr {$first_round ? $shapes : {}}] {
     if {[shape_near_pin $shape]} {
       set crowding 1
       break
