@@ -59,7 +59,11 @@ eco-start-check:
 # Edits, placement and repair of the new cells and their global routes, then
 # the detailed route of the changed nets with every other wire held, then fill
 # and the final views.
-ECO_ROUTE_ROUNDS := 1 2 3 4 5
+# Each round releases the nets of its corner-spacing markers. A round left
+# about one marker for every five to three nets that it routed (195 for 946,
+# then 128 for 313), so three rounds still leave markers; a round with its
+# check takes about 25 minutes.
+ECO_ROUTE_ROUNDS := 1 2 3
 ECO_OPENROAD := CLUSTER_FLOW=1 ECO_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) openroad -no_init -no_splash -exit \
 	-threads $(CLUSTER_THREADS)
 
