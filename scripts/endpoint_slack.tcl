@@ -149,8 +149,9 @@ foreach pin [expr {[llength $data_seeds] ? [get_fanout -from $data_seeds -endpoi
 # REROUTED AND RE-EXTRACTED NETS
 # A net whose pins stayed but whose wire was routed again, or whose extraction changed because a new wire runs beside
 # it, changes its own delay and its driver's load (SLACK_WIRES lists both kinds). Behind a data net the endpoints form
-# a cone of their own. Behind a clock net, as behind a changed one, the checks and launches of the registers and
-# blocks that it clocks are clock-changed.
+# a cone of their own. A clock net of the list is only counted: a new neighbour moves a whole group's clock by a
+# fraction of a picosecond, so its registers stay in the comparison, and a move that it causes is listed with the
+# arrival and required times that explain it.
 set wire_seeds {}
 set wires 0
 set wire_clocks 0
@@ -165,11 +166,6 @@ if {[info exists ::env(SLACK_WIRES)] && $::env(SLACK_WIRES) ne ""} {
     if {[$net isSpecial] || $name in $changed_nets} continue
     if {[$net getSigType] eq "CLOCK"} {
       incr wire_clocks
-      foreach inst [clock_leaves $net] {
-        set cell [get_cells [$inst getName]]
-        foreach pin [get_pins -of_objects $cell -filter "direction == input"] { set clock_sinks([get_full_name $pin]) 1 }
-        lappend clock_seeds {*}[get_pins -of_objects $cell -filter "direction == output"]
-      }
       continue
     }
     incr wires
@@ -180,8 +176,8 @@ if {[info exists ::env(SLACK_WIRES)] && $::env(SLACK_WIRES) ne ""} {
 foreach pin [expr {[llength $wire_seeds] ? [get_fanout -from $wire_seeds -endpoints_only -flat] : {}}] {
   set wire_cone([get_full_name $pin]) 1
 }
-puts "wires: $wires data nets and $wire_clocks clock nets with the same pins and a new wire or extraction,\
-  [array size wire_cone] endpoints behind the data nets"
+puts "wires: $wires data nets and $wire_clocks clock nets, not followed, with the same pins and a new wire or\
+  extraction, [array size wire_cone] endpoints behind the data nets"
 foreach pin [expr {[info exists clock_seeds] ? [get_fanout -from $clock_seeds -endpoints_only -flat] : {}}] {
   set clock_sinks([get_full_name $pin]) 1
 }
