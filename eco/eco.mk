@@ -61,9 +61,9 @@ eco-start-check:
 # and the final views.
 # Each round releases the nets of its corner-spacing markers. A round left
 # about one marker for every five to three nets that it routed (195 for 946,
-# then 128 for 313), so three rounds still leave markers; a round with its
-# check takes about 25 minutes.
-ECO_ROUTE_ROUNDS := 1 2 3
+# then 128 for 313), so further rounds would still leave markers; a round
+# with its check takes about 20 minutes.
+ECO_ROUTE_ROUNDS := 1 2
 ECO_OPENROAD := CLUSTER_FLOW=1 ECO_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) openroad -no_init -no_splash -exit \
 	-threads $(CLUSTER_THREADS)
 
