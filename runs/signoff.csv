@@ -23,10 +23,10 @@ tca_tile,core_area_um2,9032.6
 tca_tile,die_area_um2,9447.84
 tca_tile,excepted_endpoints,0
 tca_tile,exceptions,6
-tca_tile,hold_slack_ns,0.013589
+tca_tile,hold_slack_ns,0.013574
 tca_tile,period_ns,1
 tca_tile,power_mw,13.1931
-tca_tile,setup_slack_ns,0.033895
+tca_tile,setup_slack_ns,0.016501
 tca_tile,synth_cells,28875
 tca_tile,timed_endpoints,36345
 tca_tile,wire_length_um,203089
