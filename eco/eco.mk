@@ -113,7 +113,7 @@ $(ECO_BUILD)/final/6_final.odb: $(CLUSTER_BUILD)/final/6_final.odb $(ECO_STAMPS)
 cluster-eco-gds: $(ECO_BUILD)/final/6_final.gds
 
 $(ECO_BUILD)/final/6_final.gds: $(ECO_BUILD)/final/6_final.odb $(ECO_ROOT)/build/tca_tile/final/6_final.gds
-	mkdir -p $(ECO_ORFS_RESULTS)
+	mkdir -p $(ECO_ORFS_RESULTS) $(subst /results/,/logs/,$(ECO_ORFS_RESULTS))
 	cp $(ECO_BUILD)/final/6_final.def $(ECO_ORFS_RESULTS)/6_final.def
 	$(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/cluster/config.mk do-klayout_tech do-klayout do-gds-merged \
 	  > $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
