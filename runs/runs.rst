@@ -300,6 +300,16 @@ are estimates.
      - 0 (router, third round); sign-off routing rules 221 (corner spacing, M2 and M3)
      - 266 cells added, 0 moved or removed, 31 sized in place; SIGNOFF FAIL on slack and routing rules among the checks listed in closure_9.rst
      - closure_9.rst
+   * - fence ECO, second run: ``make signoff`` in a clean checkout started at 1d8b1da and continued at b3b12ec (every ECO input as at b3b12ec); release 1.1 rebuilt and matched by checksum
+     - tile and cluster
+     - tile to GDS and sign-off; cluster 1.1 to GDS, ECO placed, two route rounds with a check each, threshold-voltage step, GDS, full sign-off, every script
+     - 0.0 / 0.0 (lockup latches); every slack item passes
+     - 0
+     - +6.8 (FF)
+     - not applicable (incremental global route)
+     - 0 (router, second round); sign-off routing rules 125 and DRC deck 118 (corner spacing, M2 and M3)
+     - 257 cells added, 0 moved or removed, 19 sized in place, 1,083 nets rerouted; tile SIGNOFF PASS (28 passed), cluster SIGNOFF OPEN (28 passed; open routing, drc, record)
+     - closure_10.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and

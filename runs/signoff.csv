@@ -5,16 +5,16 @@ tca_cluster,bench_tile_probes_per_kcycle,3143
 tca_cluster,cell_area_um2,6641.7
 tca_cluster,core_area_um2,119701
 tca_cluster,die_area_um2,119807
-tca_cluster,excepted_endpoints,15698
+tca_cluster,excepted_endpoints,15746
 tca_cluster,exceptions,16
-tca_cluster,hold_slack_ns,0.007127
+tca_cluster,hold_slack_ns,0.006775
 tca_cluster,max_delays_ns,1
 tca_cluster,multicycles,18
 tca_cluster,period_ns,1
 tca_cluster,power_mw,149.722
 tca_cluster,setup_slack_ns,0
 tca_cluster,synth_cells,26786
-tca_cluster,timed_endpoints,61022
+tca_cluster,timed_endpoints,61190
 tca_cluster,wire_length_um,618661
 tca_tile,bench_port_to_count_cycles,7
 tca_tile,bench_tile_probes_per_kcycle,3149

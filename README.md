@@ -19,13 +19,14 @@ adds the `FENCE` register and error code 4, so that firmware can fence a tile
 that fails production test (Drava-TCA interface, Fenced tiles). It is made on
 the routed cluster database of release 1.1 by `make cluster-eco-fence`, with
 the RTL and bench change as `eco/fence.patch` on a copy of the frozen sources
-and the tile unchanged ([runs/closure_9.rst](runs/closure_9.rst)). The one
-`make signoff` from a clean checkout that marks release 1.2 has not run yet.
+and the tile unchanged ([runs/closure_9.rst](runs/closure_9.rst),
+[runs/closure_10.rst](runs/closure_10.rst)).
 
 | release | commit | build inputs of | `tca_tile` | `tca_cluster` |
 |---|---|---|---|---|
 | 1.0 | f2dd36d | c846882 | SIGNOFF PASS | SIGNOFF OPEN (slack) |
 | 1.1 | 9c165be | bea338e | SIGNOFF PASS | SIGNOFF PASS |
+| 1.2 | not released | | (release 1.1's tile) | not signed off: routing and DRC (corner spacing) |
 
 | run | `tca_tile` | `tca_cluster` |
 |---|---|---|
@@ -33,26 +34,36 @@ and the tile unchanged ([runs/closure_9.rst](runs/closure_9.rst)). The one
 | `signoff run` at 65a2bde on the databases of bea338e | (not run) | SIGNOFF PASS (29 passed, lock compared; slack 63 of 63) |
 | `make signoff` at 9c165be, clean checkout (release 1.1) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed; slack 63 of 63) |
 | `signoff run --release` at 9c165be on the same databases | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed) |
-| fence ECO stages of 6b8f9a2 on release 1.1's databases, run before its SLVT reset and ready gates (runs/closure_9.rst), `signoff run signoff/tca_cluster_eco.toml` | (release 1.1's) | SIGNOFF FAIL (26 passed): slack -14.9 ps at SS in func and capture (28 endpoints); routing rules and DRC, corner spacing on M2 and M3 between new and held wires (221 and 200); record (figures moved by the ECO); frozen, equivalence, rtl, LVS, bench, coverage, mutants, gate simulation, grid, IR (1.14% VDD, 1.26% VSS), clocks and constraints pass |
+| fence ECO, first run (6b8f9a2 before its SLVT gates, on release 1.1's databases; runs/closure_9.rst) | (release 1.1's) | SIGNOFF FAIL (26 passed): slack -14.9 ps, routing and DRC corner spacing (221), record |
+| fence ECO, second run: `make signoff` in a clean checkout, ECO inputs of b3b12ec (runs/closure_10.rst) | SIGNOFF PASS (28 passed) | SIGNOFF OPEN (28 passed, lock compared): routing and DRC, 125 corner-spacing markers on M2 and M3 (118 in the deck); record; slack 63 of 63 |
 
-The ECO adds 266 cells to release 1.1's cluster (221 of the change, 24 of them
-scan flops, and 45 from repair), moves and removes none, sizes 31 old cells in
-place, and routes its changed nets with every other wire held, 490 wires that
-crowd a new pin apart. On that database the sign-off command passed the
-frozen check (placement, clock tree, pins, pin order, outline), equivalence
-with the resynthesized RTL, the bench, coverage (100% of lines, 99.67% of
-branches), mutants (29 of 30 and 20 of 20), gate simulation, the grid and
-IR, LVS, clocks and constraints. It missed setup by 14.9 ps on the path from a
-column's tile reset through a fenced tile's new reset and ready gates into its
-read buffer, which the flow's own timing reads as met, and found 221
-corner-spacing misses between the wires that the ECO routed and those that it
-held, which the router, judging new wires against the held nets as special
-shapes, did not see, and which the DRC deck also reports (M2.S.6 and
-M3.S.6). The frozen figures are 266 cells added, 0 removed, 0 moved, 31
-resized and 963 nets rerouted. The scan chains hold 1,935 to 1,949 stages.
-The tile-port bench with a tile forced faulty passed (`make fence-ports-sim`).
-The pending list and [runs/closure_9.rst](runs/closure_9.rst) give every
-figure, what was not yet run, and the next steps.
+The release 1.2 figures come from the second run, whose `make signoff` started
+in a clean checkout, rebuilt release 1.1 and matched its checksums, and went
+on with the ECO inputs of b3b12ec (runs/closure_10.rst says how the run was
+continued). The ECO adds 257 cells (221 of the change, 24 of them scan flops,
+and 36 from repair), moves and removes none, sizes 19 old cells in place and
+routes 1,083 nets again. Every slack item passes, and so do frozen,
+equivalence, rtl, LVS, IR, clocks, the bench, coverage, mutants and gate
+simulation, flat timing in every mode and corner, scan shift through all 36
+chains and BIST on the final netlist. The cluster is not signed off: the
+route leaves 125 corner-spacing markers between new and held wires (the
+router does not judge that rule against the held wires), and outside the
+changed cones 308 endpoint checks move by more than 2 ps, by at most 5.35 ps,
+each listed with its cause.
+
+| figure | specification | release 1.1 (make signoff at 9c165be) | release 1.2 ECO (second run) |
+|---|---|---|---|
+| cluster setup / hold at SS and FF, every mode | clean | 0.0 ps (latches) / +7.1 ps | 0.0 ps (latches) / +6.8 ps |
+| flat timing, both levels | clean | clean | clean in every mode and corner |
+| group skew / separation in shift | under 100 ps / at least 0.8 ns | 36.1 / 41.6 / 50.5 / 67.1 ps; 855.0 ps | 35.8 / 41.5 / 51.3 / 67.0 ps; 854.4 ps |
+| port-register skew, clock slew | within 50 ps; 60 ps | 35.3 ps; 50.2 ps | 35.7 ps; 53.5 ps |
+| static IR, func | 2.0% top | 1.14% VDD, 1.26% VSS (149.7 mW) | 1.26% worst rail (149.8 mW) |
+| scan chains, top | within 5% | 1,935 to 1,936 | 1,935 to 1,949 (0.72%); 36 of 36 shift |
+| scan-enable settling | within 4 cycles | +1,286.6 ps setup, +57.1 ps hold | +1,278.1 ps setup, +56.9 ps hold |
+| SLVT share, cluster | at most 28% | 3.16% | 3.26% |
+| BIST on the final netlist | first failing address of each macro | 12 of 12 | 12 of 12 |
+| cluster routing and DRC | no class beyond a stock block's | router 0, pass | 125 corner-spacing markers (M2.S.6 45, M3.S.6 73 in the deck) |
+| endpoint moves outside the changed cones | at most 2 ps | | 308 checks, at most 5.35 ps |
 
 Release 1.0's figures come from `make signoff` at c846882 (records in
 [runs/closure_3.rst](runs/closure_3.rst) and
@@ -130,9 +141,11 @@ Closed:
 
 Open:
 
-- release 1.2 (tile fence): not signed off, see the ECO run above and
-  [runs/closure_9.rst](runs/closure_9.rst); the one `make signoff` from a
-  clean checkout that would mark it has not run
+- release 1.2 (tile fence): not signed off, see the second ECO run above and
+  [runs/closure_10.rst](runs/closure_10.rst); routing and DRC (125
+  corner-spacing markers between new and held wires), endpoint moves outside
+  the changed cones (308 checks above 2 ps, at most 5.35 ps), and the
+  recorded figures that the ECO moved
 - the flow's own chain file numbers the top chains 0 to 3 (review finding T3)
 
 ## Use
