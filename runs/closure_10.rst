@@ -14,8 +14,8 @@ Setup: clock gates hid the path
 -------------------------------
 
 The flow's sessions read the constraints with the test controls' case
-analysis. ``scan_en`` and ``test_mode`` hold every group clock gate's enable
-at 1, and OpenSTA passes no rising edge through an ICG whose enable is held
+analysis, which holds every group clock gate's enable at 1 in each mode, and
+OpenSTA passes no rising edge through an ICG whose enable is held
 at 1, so every register behind a group gate was untimed in the flow. Sign-off
 and the project's timing scripts leave the enables at X. On the first ECO
 database the same session read the worst setup as +328.3 ps without the
@@ -24,8 +24,8 @@ enables at X and -14.9 ps with them, which is sign-off's figure.
 The ECO's repair (``eco/fence.tcl``) and its threshold-voltage step
 (``eco/fence_vt.tcl``, the release's step with every ``read_sdc`` leaving the
 enables at X, ``eco/gate_enables.tcl``) now time those registers. Repair then
-found 720 endpoints below its margin, all behind the fenced tiles' reset and
-read gates, and mended them by sizing and threshold-voltage swaps of new cells
+found 720 endpoints below its margin, on the paths through the fenced tiles'
+reset and read gates among them, and mended them by sizing and threshold-voltage swaps of new cells
 and 19 old ones, with 7 buffers::
 
    [INFO RSZ-0094] Found 720 endpoints with setup violations.
@@ -175,9 +175,35 @@ read them.
   under their south tiles, channels 8.19 um at most, SLVT 3.26% (1,553 of
   47,668 cells), 36 chains with 3 crossings between groups and no fault, top
   chains 1,935 to 1,949 stages (0.72%). Scan-enable settling: +1,278.1 ps
-  setup at SS and +56.9 ps hold at FF. Tile ``shift`` IR 0.39% VDD and 0.31%
-  VSS.
-SCRIPTS_REST
+  setup at SS and +56.9 ps hold at FF. ``shift`` IR with the tile's share
+  1.39% VDD and 1.29% VSS (tile 0.39% and 0.31%).
+* ``make handoff`` on the run's databases (the cluster's from the ECO): 24
+  files, every view read back and linked.
+* ``make eco-slack`` on the run's databases gives the table above, the same
+  to the last digit as the trial run (308 checks outside the cones).
+* ``make fence-ports-sim`` and its case, and ``make ir-maps``, were still
+  running in this make when the record was written; the tile-port bench
+  passed in CI on b3b12ec.
+
+Before and after
+----------------
+
+=================================  ==========================  ==========================
+figure                             first ECO run (closure_9)   second run (release run)
+=================================  ==========================  ==========================
+setup at SS, func and capture      -14.9 ps (28 endpoints)     0.0 ps (latches), 63 of 63
+hold at FF                         sign-off items pass         +6.8 ps
+flat timing                        -16.1 ps setup              clean, six sessions
+corner-spacing markers (routing)   221                         125
+DRC deck, M2.S.6 / M3.S.6          84 / 116                    45 / 73
+cells added / resized              266 / 31                    257 / 19
+nets rerouted                      963                         1,083
+endpoint moves outside, > 2 ps     3,272 in func setup alone*  308 over all twelve tables
+largest move outside               -39.5 ps                    -5.35 ps
+=================================  ==========================  ==========================
+
+\* The first run's comparison counted endpoints behind rerouted nets as
+outside.
 
 Open
 ----
