@@ -120,7 +120,8 @@ Closed:
   passed; in the same run flat timing in every mode and corner, group skew and
   separation, settling, chains, scan shift through all 36 chains and BIST
 - `make handoff` on the build of 9c165be: 24 files, one SPEF per level, every
-  view read back and linked
+  view read back and linked; the same on the fence ECO's second run, with the
+  cluster's views from the ECO database
 - the tile's timing views agree with flat timing: their input constraints carry
   the cluster's OCV and the edge that the top may bring, which the top keeps
   within 150 ps; on the 52f1d10 databases the new view and flat timing both
