@@ -162,7 +162,7 @@ read them.
   frozen 6 of 6 (cells_added 257, cells_removed 0, cells_moved 0,
   cells_resized 19, nets_rerouted 1,083), equiv 6 of 6, rtl 6 of 6, lvs 7 of
   7, slack 63 of 63 (setup 0.0 ps, hold +6.8 ps at FF), clocks 27 of 27
-  (port skew 35.7 ps, clock slew 53.5 ps), ir 2 of 2 (1.26% at 149.8 mW),
+  (port skew 35.7 ps, clock slew 53.5 ps), ir 2 of 2 (1.14% VDD, 1.26% VSS at 149.8 mW),
   bench, coverage, mutants and gate simulation pass. Routing rules: corner
   spacing 47 on M2 and 78 on M3. DRC deck: M2.S.6 45, M3.S.6 73. Record:
   excepted endpoints 15,746 against 15,698; the cluster's slack, constrained
@@ -181,9 +181,10 @@ read them.
   files, every view read back and linked.
 * ``make eco-slack`` on the run's databases gives the table above, the same
   to the last digit as the trial run (308 checks outside the cones).
-* ``make fence-ports-sim`` and its case, and ``make ir-maps``, were still
-  running in this make when the record was written; the tile-port bench
-  passed in CI on b3b12ec.
+* ``make fence-ports-sim`` 2 passed, and its case failed as expected;
+  ``make ir-maps``: the cluster's func drop 7.98 mV on VDD and 8.79 mV on VSS
+  (1.14% and 1.26%), shift 7.05 and 6.86 mV. Every bad-input case of the
+  scripts failed as expected, and ``make signoff`` ended with exit 0 at 14:20.
 
 Before and after
 ----------------
