@@ -19,7 +19,7 @@ eco_inputs_src := $(ECO_ROOT)/eco/fence.patch $(ECO_ROOT)/eco/design_json.py $(E
 	$(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/tb/*.sv $(ECO_ROOT)/model/*.py $(ECO_ROOT)/constraints/*) \
 	$(ECO_ROOT)/flow/cluster/config.mk
 eco_inputs_fence := $(addprefix $(ECO_ROOT)/eco/,fence.tcl fence_cells.tcl wire_shapes.tcl route_changed.tcl route_check.tcl fence_extract.tcl \
-	fence_finish.tcl gate_enables.tcl fence_vt.tcl) $(ECO_ROOT)/flow/cluster/eco_vt.tcl $(CLUSTER_COMMON) \
+	fence_finish.tcl gate_enables.tcl fence_vt.tcl eco.mk) $(ECO_ROOT)/flow/cluster/eco_vt.tcl $(CLUSTER_COMMON) \
 	$(ECO_ROOT)/flow/cluster/route_layers.tcl $(CLUSTER_SDC)
 
 .PHONY: eco-stamp-force eco-src eco-synth eco-start-check cluster-eco-fence cluster-eco-gds
@@ -59,11 +59,11 @@ eco-start-check:
 # Edits, placement and repair of the new cells and their global routes, then
 # the detailed route of the changed nets with every other wire held, then fill
 # and the final views.
-# Each round releases the nets of its corner-spacing markers. A round left
-# about one marker for every five to three nets that it routed (195 for 946,
-# then 128 for 313), so further rounds would still leave markers; a round
-# with its check takes about 20 minutes.
-ECO_ROUTE_ROUNDS := 1 2
+# Held M2 and M3 shapes near a round's guides go to the router as
+# obstructions too (ROUTE_GUARD in um), and each round releases the nets of
+# the corner-spacing markers that its check finds for the next round.
+ECO_ROUTE_ROUNDS := 1 2 3
+ECO_ROUTE_SETTINGS := ROUTE_GUARD=0.05 ROUTE_GUARD_LAYERS="M2 M3" ROUTE_ITERATIONS=6
 ECO_OPENROAD := CLUSTER_FLOW=1 ECO_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) openroad -no_init -no_splash -exit \
 	-threads $(CLUSTER_THREADS)
 
@@ -77,13 +77,13 @@ $(ECO_BUILD)/final/6_final.odb: $(CLUSTER_BUILD)/final/6_final.odb $(ECO_STAMPS)
 	  || (grep -v STA-1111 $(ECO_BUILD)/fence.log | tail -20; exit 1)
 	cp $(ECO_BUILD)/fence_placed.def $(ECO_BUILD)/route_0.def
 	cp $(ECO_BUILD)/fence_placed.guide $(ECO_BUILD)/route_0.guide
-	rm -f $(ECO_BUILD)/route_0.violating
+	rm -rf $(ECO_BUILD)/route_0.violating $(ECO_BUILD)/route_[1-9]*
 	cd $(ECO_ROOT) && for round in $(ECO_ROUTE_ROUNDS); do \
 	  last=$$((round - 1)); \
 	  if [ $$round -gt 1 ] && [ ! -s $(ECO_BUILD)/route_$$last.violating ]; then break; fi; \
 	  mkdir -p $(ECO_BUILD)/route_$$round; \
 	  release=; if [ $$round -gt 1 ]; then release="ROUTE_RELEASE=$(ECO_BUILD)/route_$$last.violating"; fi; \
-	  env $$release ROUTE_INPUT=$(ECO_BUILD)/route_$$last.def ROUTE_GUIDES=$(ECO_BUILD)/route_$$last.guide \
+	  env $$release $(ECO_ROUTE_SETTINGS) ROUTE_INPUT=$(ECO_BUILD)/route_$$last.def ROUTE_GUIDES=$(ECO_BUILD)/route_$$last.guide \
 	    ROUTE_OUTPUT=$(ECO_BUILD)/route_$$round.odb ROUTE_NEW_CELLS=$(ECO_BUILD)/fence_cells.txt \
 	    ROUTE_WORK=$(ECO_BUILD)/route_$$round $(ECO_OPENROAD) eco/route_changed.tcl > $(ECO_BUILD)/route_$$round.log 2>&1 \
 	    || { grep -v STA-1111 $(ECO_BUILD)/route_$$round.log | tail -20; exit 1; }; \

@@ -135,18 +135,16 @@ proc clock_shape {shape} {
 }
 set widened_clock_shapes 0
 
-# HELD NETS AS SPECIAL NETS
+# HELD NETS
 # The router rips up and reroutes the neighbours of the nets that it routes, whatever their wire type, but it never
-# touches a special net. Each held net therefore becomes special for the route, with its shapes as special wires,
-# and its own wire is detached and attached again afterwards, so that it comes back unchanged.
+# touches a special net. Each held net therefore becomes special for the route, and its own wire is detached and
+# attached again afterwards, so that it comes back unchanged.
 # The router also reads the guides of special nets and then stops with DRT-0218, so the held nets lose their guides,
 # which nothing reads after the route.
 # Only the first round releases held wires near pins: later rounds find the wires that the first one routed there.
 set first_round [expr {![info exists ::env(ROUTE_RELEASE)]}]
-set held_wires {}
-set held_guides 0
 set released {}
-set special_shapes 0
+set kept {}
 foreach net $held {
   set shapes [wire_shapes $net]
   set crowding 0
@@ -161,12 +159,103 @@ foreach net $held {
     lappend released [$net getName]
     continue
   }
+  lappend kept $net $shapes
+}
+set names [open $work/released_nets.txt w]
+puts $names [join [lsort $released] \n]
+close $names
+puts "route_changed: [llength $released] held nets released near new pins, listed in $work/released_nets.txt"
+
+# GUARD BAND
+# The router does not judge corner spacing against a special net's shapes, only against an obstruction, so a new
+# wire's end could stop 3 nm short of the corner of a held via on the next track. Held shapes on M2 and M3, the
+# layers whose corner rule the deck holds, within a band around the same layer's guides of the nets that this round
+# routes, are therefore also given to the router as obstructions. All held shapes as obstructions took the router
+# past 47 GB.
+set band [$block micronsToDbu $::env(ROUTE_GUARD)]
+set guard_layers $::env(ROUTE_GUARD_LAYERS)
+array unset guard_bins
+foreach net [concat $changed [lmap name $released {$block findNet $name}]] {
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {$layer ni $guard_layers} continue
+    set rect [$guide getBox]
+    set x1 [expr {[$rect xMin] - $band}]
+    set y1 [expr {[$rect yMin] - $band}]
+    set x2 [expr {[$rect xMax] + $band}]
+    set y2 [expr {[$rect yMax] + $band}]
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        lappend guard_bins($layer,$i,$j) [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+}
+
+proc in_guard {layer x1 y1 x2 y2} {
+  global guard_bins bin
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      if {![info exists guard_bins($layer,$i,$j)]} continue
+      foreach box $guard_bins($layer,$i,$j) {
+        lassign $box u1 v1 u2 v2
+        if {$u1 < $x2 && $x1 < $u2 && $v1 < $y2 && $y1 < $v2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Each obstruction is its own shape to the router, so the ends where a held wire's boxes meet would read as line
+# ends: boxes of one net on one track that overlap or touch are merged first.
+proc merged_boxes {boxes} {
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box layer x1 y1 x2 y2
+      set joined 0
+      for {set k 0} {$k < [llength $result]} {incr k} {
+        lassign [lindex $result $k] other u1 v1 u2 v2
+        if {$other ne $layer} continue
+        if {($y1 == $v1 && $y2 == $v2 && $x1 <= $u2 && $u1 <= $x2) || ($x1 == $u1 && $x2 == $u2 && $y1 <= $v2 && $v1 <= $y2)} {
+          lset result $k [list $layer [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} { lappend result $box }
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
+set held_wires {}
+set held_guides 0
+set special_shapes 0
+set obstructions {}
+foreach {net shapes} $kept {
   set special_wire [odb::dbSWire_create $net ROUTED]
   set clock [expr {[$net getSigType] eq "CLOCK"}]
+  set guarded {}
   foreach shape $shapes {
     if {$clock} { set shape [clock_shape $shape] }
+    foreach part [shape_boxes $shape] {
+      lassign $part layer x1 y1 x2 y2
+      if {[$layer getName] in $guard_layers && [in_guard [$layer getName] $x1 $y1 $x2 $y2]} {
+        lappend guarded $part
+      }
+    }
     odb::dbSBox_create $special_wire {*}$shape NONE
     incr special_shapes
+  }
+  foreach part [merged_boxes $guarded] {
+    lappend obstructions [odb::dbObstruction_create $block {*}$part]
   }
   incr held_guides [llength [$net getGuides]]
   $net clearGuides
@@ -175,20 +264,21 @@ foreach net $held {
   lappend held_wires $net $wire
   $net setSpecial
 }
-set names [open $work/released_nets.txt w]
-puts $names [join [lsort $released] \n]
-close $names
-puts "route_changed: [llength $released] held nets released near new pins, listed in $work/released_nets.txt"
-puts "route_changed: $special_shapes special shapes, $widened_clock_shapes of them widened clock shapes, $held_guides guides dropped"
+puts "route_changed: $special_shapes special shapes, [llength $obstructions] obstructions on $guard_layers in a $::env(ROUTE_GUARD) um band,\
+  $widened_clock_shapes widened clock shapes, $held_guides guides dropped"
 report_time "held nets special"
 
 # DETAILED ROUTE
-# A violation that twenty iterations leave is taken up in a further round with its nets released.
+# A violation that the iterations leave is taken up in a further round with its nets released. With obstructions
+# the stubborn-tile iterations grew the router to 33 GB, so the count is capped (ROUTE_ITERATIONS).
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $work/route_drc.rpt -or_seed 42 -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $work/route_drc.rpt -or_seed 42 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 report_time "detailed route"
 
 # HELD NETS BACK
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 foreach {net wire} $held_wires {
   foreach special_wire [$net getSWires] {
     odb::dbSWire_destroy $special_wire
