@@ -61,8 +61,10 @@ eco-start-check:
 # and the final views.
 # Held M2 and M3 shapes near a round's guides go to the router as
 # obstructions too (ROUTE_GUARD in um), and each round releases the nets of
-# the corner-spacing markers that its check finds for the next round.
-ECO_ROUTE_ROUNDS := 1 2 3
+# the corner-spacing markers that its check finds for the next round, until
+# a round leaves none. Nets and markers by round in the third run: 946 and
+# 28, 55 and 6, 13 and 2, then 4 and 0 in a trial of a fourth round.
+ECO_ROUTE_ROUNDS := 1 2 3 4 5 6 7 8
 ECO_ROUTE_SETTINGS := ROUTE_GUARD=0.05 ROUTE_GUARD_LAYERS="M2 M3" ROUTE_ITERATIONS=6
 ECO_OPENROAD := CLUSTER_FLOW=1 ECO_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) openroad -no_init -no_splash -exit \
 	-threads $(CLUSTER_THREADS)
