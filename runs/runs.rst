@@ -310,6 +310,16 @@ are estimates.
      - 0 (router, second round); sign-off routing rules 125 and DRC deck 118 (corner spacing, M2 and M3)
      - 257 cells added, 0 moved or removed, 19 sized in place, 1,083 nets rerouted; tile SIGNOFF PASS (28 passed), cluster SIGNOFF OPEN (28 passed; open routing, drc, record)
      - closure_10.rst
+   * - fence ECO, third run: ``make signoff`` in a clean checkout started at 691f73d and started again at ef2f499 once the ECO had begun; release 1.1 rebuilt and matched by checksum
+     - tile and cluster
+     - tile to GDS and sign-off; cluster 1.1 to GDS, ECO placed, three route rounds with held M2/M3 shapes near each round as obstructions and a check each, threshold-voltage step, GDS, full sign-off, every script
+     - 0.0 / 0.0 (lockup latches); every slack item passes
+     - 0
+     - +6.6 (FF)
+     - not applicable (incremental global route)
+     - 0 (router, third round); sign-off routing rules 2 and DRC deck 2 (corner spacing, M3)
+     - 257 cells added, 0 moved or removed, 19 sized in place, 954 nets rerouted; tile SIGNOFF PASS (28 passed), cluster SIGNOFF OPEN (29 passed; open routing, drc)
+     - closure_11.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and

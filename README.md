@@ -19,14 +19,14 @@ adds the `FENCE` register and error code 4, so that firmware can fence a tile
 that fails production test (Drava-TCA interface, Fenced tiles). It is made on
 the routed cluster database of release 1.1 by `make cluster-eco-fence`, with
 the RTL and bench change as `eco/fence.patch` on a copy of the frozen sources
-and the tile unchanged ([runs/closure_9.rst](runs/closure_9.rst),
-[runs/closure_10.rst](runs/closure_10.rst)).
+and the tile unchanged ([runs/closure_9.rst](runs/closure_9.rst) to
+[runs/closure_11.rst](runs/closure_11.rst)).
 
 | release | commit | build inputs of | `tca_tile` | `tca_cluster` |
 |---|---|---|---|---|
 | 1.0 | f2dd36d | c846882 | SIGNOFF PASS | SIGNOFF OPEN (slack) |
 | 1.1 | 9c165be | bea338e | SIGNOFF PASS | SIGNOFF PASS |
-| 1.2 | not released | | (release 1.1's tile) | not signed off: routing and DRC (corner spacing) |
+| 1.2 | not released | | (release 1.1's tile) | not signed off: routing and DRC (2 corner-spacing markers in the third run) |
 
 | run | `tca_tile` | `tca_cluster` |
 |---|---|---|
@@ -35,35 +35,41 @@ and the tile unchanged ([runs/closure_9.rst](runs/closure_9.rst),
 | `make signoff` at 9c165be, clean checkout (release 1.1) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed; slack 63 of 63) |
 | `signoff run --release` at 9c165be on the same databases | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed) |
 | fence ECO, first run (6b8f9a2 before its SLVT gates, on release 1.1's databases; runs/closure_9.rst) | (release 1.1's) | SIGNOFF FAIL (26 passed): slack -14.9 ps, routing and DRC corner spacing (221), record |
-| fence ECO, second run: `make signoff` in a clean checkout, ECO inputs of b3b12ec (runs/closure_10.rst) | SIGNOFF PASS (28 passed) | SIGNOFF OPEN (28 passed, lock compared): routing and DRC, 125 corner-spacing markers on M2 and M3 (118 in the deck); record; slack 63 of 63 |
+| fence ECO, second run: `make signoff` in a clean checkout, ECO inputs of b3b12ec (runs/closure_10.rst) | SIGNOFF PASS (28 passed) | SIGNOFF OPEN (28 passed, lock compared): routing and DRC, 125 corner-spacing markers |
+| fence ECO, third run: `make signoff` in a clean checkout, ECO inputs of ef2f499 (runs/closure_11.rst) | SIGNOFF PASS (28 passed) | SIGNOFF OPEN (29 passed, lock compared): routing and DRC, 2 corner-spacing markers |
 
-The release 1.2 figures come from the second run, whose `make signoff` started
-in a clean checkout, rebuilt release 1.1 and matched its checksums, and went
-on with the ECO inputs of b3b12ec (runs/closure_10.rst says how the run was
-continued). The ECO adds 257 cells (221 of the change, 24 of them scan flops,
-and 36 from repair), moves and removes none, sizes 19 old cells in place and
-routes 1,083 nets again. Every slack item passes, and so do frozen,
-equivalence, rtl, LVS, IR, clocks, the bench, coverage, mutants and gate
-simulation, flat timing in every mode and corner, scan shift through all 36
-chains and BIST on the final netlist. The cluster is not signed off: the
-route leaves 125 corner-spacing markers between new and held wires (the
-router does not judge that rule against the held wires), and outside the
-changed cones 308 endpoint checks move by more than 2 ps, by at most 5.35 ps,
-each listed with its cause.
+The release 1.2 figures come from the third run, whose `make signoff` started
+in a clean checkout at 691f73d, rebuilt release 1.1 and matched its
+checksums, and was started again at ef2f499 once the ECO had begun
+(runs/closure_11.rst says how). The ECO adds 257 cells (221 of the change, 24
+of them scan flops, and 36 from repair), moves and removes none, sizes 19 old
+cells in place and routes 954 nets again. Every slack item passes, and so do
+frozen, equivalence, rtl, LVS, IR, clocks, record, the bench, coverage,
+mutants and gate simulation, flat timing in every mode and corner, scan shift
+through all 36 chains and BIST on the final netlist. The cluster is not
+signed off: its three route rounds left 2 corner-spacing markers on M3
+between new and held wires. The router does not judge corner spacing against
+held wires given as special shapes; held M2 and M3 shapes near each round's
+wires now also go to it as obstructions, which took the markers from 125 to
+2. A fourth round, tried on that run's database, left none, and routing and
+DRC then passed in `signoff run --only routing,drc` but for their pending
+rows; the stage now routes rounds until none is left (83b351b), which the next
+`make signoff` has to show. Outside the changed cones 67 endpoint checks
+move by more than 2 ps, by at most 5.17 ps, each listed with its cause.
 
-| figure | specification | release 1.1 (make signoff at 9c165be) | release 1.2 ECO (second run) |
+| figure | specification | release 1.1 (make signoff at 9c165be) | release 1.2 ECO (third run) |
 |---|---|---|---|
-| cluster setup / hold at SS and FF, every mode | clean | 0.0 ps (latches) / +7.1 ps | 0.0 ps (latches) / +6.8 ps |
+| cluster setup / hold at SS and FF, every mode | clean | 0.0 ps (latches) / +7.1 ps | 0.0 ps (latches) / +6.6 ps |
 | flat timing, both levels | clean | clean | clean in every mode and corner |
-| group skew / separation in shift | under 100 ps / at least 0.8 ns | 36.1 / 41.6 / 50.5 / 67.1 ps; 855.0 ps | 35.8 / 41.5 / 51.3 / 67.0 ps; 854.4 ps |
-| port-register skew, clock slew | within 50 ps; 60 ps | 35.3 ps; 50.2 ps | 35.7 ps; 53.5 ps |
-| static IR, func / shift with the tile's share | 2.0% top | 1.14% VDD, 1.26% VSS (149.7 mW) / 1.39%, 1.29% | 1.14% VDD, 1.26% VSS (149.8 mW) / 1.39% VDD, 1.29% VSS |
+| group skew / separation in shift | under 100 ps / at least 0.8 ns | 36.1 / 41.6 / 50.5 / 67.1 ps; 855.0 ps | 35.8 / 41.5 / 51.1 / 67.0 ps; 854.5 ps |
+| port-register skew, clock slew | within 50 ps; 60 ps | 35.3 ps; 50.2 ps | 35.5 ps; 53.5 ps |
+| static IR, func / shift with the tile's share | 2.0% top | 1.14% VDD, 1.26% VSS (149.7 mW) / 1.39%, 1.29% | 1.26% worst rail (149.8 mW) / 1.39% VDD, 1.29% VSS |
 | scan chains, top | within 5% | 1,935 to 1,936 | 1,935 to 1,949 (0.72%); 36 of 36 shift |
-| scan-enable settling | within 4 cycles | +1,286.6 ps setup, +57.1 ps hold | +1,278.1 ps setup, +56.9 ps hold |
+| scan-enable settling | within 4 cycles | +1,286.6 ps setup, +57.1 ps hold | +1,278.7 ps setup, +57.1 ps hold |
 | SLVT share, cluster | at most 28% | 3.16% | 3.26% |
 | BIST on the final netlist | first failing address of each macro | 12 of 12 | 12 of 12 |
-| cluster routing and DRC | no class beyond a stock block's | router 0, pass | 125 corner-spacing markers (M2.S.6 45, M3.S.6 73 in the deck) |
-| endpoint moves outside the changed cones | at most 2 ps | | 308 checks, at most 5.35 ps |
+| cluster routing and DRC | no class beyond a stock block's | router 0, pass | 2 corner-spacing markers on M3 (M3.S.6 2 in the deck) |
+| endpoint moves outside the changed cones | at most 2 ps | | 67 checks, at most 5.17 ps |
 
 Release 1.0's figures come from `make signoff` at c846882 (records in
 [runs/closure_3.rst](runs/closure_3.rst) and
@@ -120,7 +126,7 @@ Closed:
   passed; in the same run flat timing in every mode and corner, group skew and
   separation, settling, chains, scan shift through all 36 chains and BIST
 - `make handoff` on the build of 9c165be: 24 files, one SPEF per level, every
-  view read back and linked; the same on the fence ECO's second run, with the
+  view read back and linked; the same on the fence ECO's second and third runs, with the
   cluster's views from the ECO database
 - the tile's timing views agree with flat timing: their input constraints carry
   the cluster's OCV and the edge that the top may bring, which the top keeps
@@ -142,11 +148,11 @@ Closed:
 
 Open:
 
-- release 1.2 (tile fence): not signed off, see the second ECO run above and
-  [runs/closure_10.rst](runs/closure_10.rst); routing and DRC (125
-  corner-spacing markers between new and held wires), endpoint moves outside
-  the changed cones (308 checks above 2 ps, at most 5.35 ps), and the
-  recorded figures that the ECO moved
+- release 1.2 (tile fence): not signed off, see the third ECO run above and
+  [runs/closure_11.rst](runs/closure_11.rst); routing and DRC (2
+  corner-spacing markers between new and held wires, none after a fourth
+  route round in a trial), and endpoint moves outside the changed cones
+  (67 checks above 2 ps, at most 5.17 ps)
 - the flow's own chain file numbers the top chains 0 to 3 (review finding T3)
 
 ## Use
