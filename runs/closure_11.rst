@@ -123,6 +123,11 @@ Results:
   3.26%, 36 chains with 3 crossings and no fault, chains 1,935 to 1,949),
   ``shift`` IR with the tile's share 1.39% VDD and 1.29% VSS.
 * ``make handoff`` on the run's databases: exit 0, every view read back.
+* ``make fence-ports-sim`` 2 passed and its case failed as expected; every
+  bad-input case of the scripts failed as expected; ``make ir-maps``: the
+  cluster's func drop 7.98 mV on VDD and 8.79 mV on VSS, shift 7.03 and
+  6.86 mV (``runs/ir_tca_cluster_*.png``). ``make signoff`` ended at 19:57
+  with no step failed.
 
 A fourth round
 --------------

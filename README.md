@@ -63,7 +63,7 @@ move by more than 2 ps, by at most 5.17 ps, each listed with its cause.
 | flat timing, both levels | clean | clean | clean in every mode and corner |
 | group skew / separation in shift | under 100 ps / at least 0.8 ns | 36.1 / 41.6 / 50.5 / 67.1 ps; 855.0 ps | 35.8 / 41.5 / 51.1 / 67.0 ps; 854.5 ps |
 | port-register skew, clock slew | within 50 ps; 60 ps | 35.3 ps; 50.2 ps | 35.5 ps; 53.5 ps |
-| static IR, func / shift with the tile's share | 2.0% top | 1.14% VDD, 1.26% VSS (149.7 mW) / 1.39%, 1.29% | 1.26% worst rail (149.8 mW) / 1.39% VDD, 1.29% VSS |
+| static IR, func / shift with the tile's share | 2.0% top | 1.14% VDD, 1.26% VSS (149.7 mW) / 1.39%, 1.29% | 1.14% VDD, 1.26% VSS (149.8 mW) / 1.39% VDD, 1.29% VSS |
 | scan chains, top | within 5% | 1,935 to 1,936 | 1,935 to 1,949 (0.72%); 36 of 36 shift |
 | scan-enable settling | within 4 cycles | +1,286.6 ps setup, +57.1 ps hold | +1,278.7 ps setup, +57.1 ps hold |
 | SLVT share, cluster | at most 28% | 3.16% | 3.26% |
