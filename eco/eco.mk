@@ -150,6 +150,31 @@ eco-slack:
 	python3 $(ECO_ROOT)/scripts/endpoint_slack_compare.py $(ECO_SLACK)/1.1 $(ECO_SLACK)/1.2 \
 	  --rst $(ECO_SLACK)/compare.rst --moved $(ECO_SLACK)/moved.txt --single $(ECO_SLACK)/single.txt
 	cat $(ECO_SLACK)/compare.rst
+	$(MAKE) eco-slack-causes
+
+# Each endpoint that moved outside the changed cones, traced stage by stage in
+# both releases, so that each move is put on the nets whose load, wire or
+# input slew changed.
+.PHONY: eco-slack-causes
+eco-slack-causes:
+	rm -f $(ECO_SLACK)/*.paths $(ECO_SLACK)/causes.txt
+	$(MAKE) -j 4 $(ECO_SLACK_RUNS:%=$(ECO_SLACK)/1.1_%.paths) $(ECO_SLACK_RUNS:%=$(ECO_SLACK)/1.2_%.paths)
+	python3 $(ECO_ROOT)/scripts/endpoint_path_causes.py $(ECO_SLACK)/moved.txt $(ECO_SLACK) \
+	  --nets $(ECO_SLACK)/1.1_func_slow.net --rerouted $(ECO_SLACK_REROUTED) --extracted $(ECO_SLACK)/extraction.txt \
+	  --out $(ECO_SLACK)/causes.txt
+
+ECO_PATHS_SESSION = awk -F '\t' -v mode=$(word 1,$(subst _, ,$*)) -v corner=$(word 2,$(subst _, ,$*)) \
+	  '$$1 == mode && $$2 == corner { print $$3 "\t" $$4 }' $(ECO_SLACK)/moved.txt > $(basename $@).list; \
+	if [ ! -s $(basename $@).list ]; then : > $@; exit 0; fi; \
+	cd $(ECO_ROOT) && $(1) SLACK_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNERS=$(word 2,$(subst _, ,$*)) \
+	TILE_VIEWS=$(TILE_VIEWS) PATHS_LIST=$(basename $@).list PATHS_OUT=$@ openroad -no_init -no_splash -exit -threads 4 \
+	scripts/endpoint_paths.tcl > $(basename $@).paths.log 2>&1 || (grep -v STA-1111 $(basename $@).paths.log | tail -5; exit 1)
+
+$(ECO_SLACK)/1.1_%.paths:
+	$(call ECO_PATHS_SESSION,SLACK_ODB=$(ECO_SLACK_OLD_ODB) SLACK_SPEF=$(ECO_SLACK_OLD_SPEF))
+
+$(ECO_SLACK)/1.2_%.paths:
+	$(call ECO_PATHS_SESSION,SLACK_ODB=$(ECO_SLACK_NEW_ODB) SLACK_SPEF=$(ECO_SLACK_NEW_SPEF))
 
 $(ECO_SLACK)/1.1_%.tsv:
 	$(call ECO_SLACK_SESSION,SLACK_ODB=$(ECO_SLACK_OLD_ODB) SLACK_SPEF=$(ECO_SLACK_OLD_SPEF) SLACK_NETLIST_OUT=$(basename $@).net)

@@ -205,7 +205,9 @@ phys-cases: $(PHYS_FLAT_INPUTS)
 # ENDPOINT SLACK COMPARISON
 # A slack table cut off in the middle of a line, as a killed session leaves
 # it, and a release with no tables at all. The comparison must stop with its
-# message and write nothing.
+# message and write nothing. The path causes get one path of the third fence
+# run's reports with a row cut short in the second release, and must stop the
+# same way.
 ECO_SLACK_CASES := \
 	eco_slack_truncated:"FAIL .*eco_slack_truncated_func_slow.tsv:5: can't parse" \
 	missing:"FAIL .*missing_func_slow.tsv: No such file"
@@ -236,5 +238,17 @@ eco-slack-case:
 	  echo "spef_changes_unmapped: comparison failed as expected: $$(grep FAIL $(PHYS_BUILD)/cases/spef_changes.log)"; \
 	else \
 	  echo "spef_changes_unmapped: comparison did not fail with 'no name map' (exit $$code)"; status=1; \
+	fi; \
+	rm -f $(PHYS_BUILD)/cases/eco_causes_cut.txt; \
+	python3 scripts/endpoint_path_causes.py tests/cases/eco_causes_cut_moved.txt tests/cases \
+	  --labels eco_causes_cut_old,eco_causes_cut_new --nets tests/cases/eco_causes_cut_nets.txt \
+	  --rerouted tests/cases/eco_causes_cut_wires.txt --extracted tests/cases/eco_causes_cut_wires.txt \
+	  --out $(PHYS_BUILD)/cases/eco_causes_cut.txt > $(PHYS_BUILD)/cases/eco_causes_cut.log 2>&1; \
+	code=$$?; \
+	if [ $$code = 1 ] && grep -q "FAIL .*eco_causes_cut_new_func_slow.paths, path .*: can't parse" $(PHYS_BUILD)/cases/eco_causes_cut.log \
+	  && [ ! -e $(PHYS_BUILD)/cases/eco_causes_cut.txt ]; then \
+	  echo "eco_causes_cut: path causes failed as expected: $$(grep FAIL $(PHYS_BUILD)/cases/eco_causes_cut.log)"; \
+	else \
+	  echo "eco_causes_cut: path causes did not fail with 'can't parse' (exit $$code)"; status=1; \
 	fi; \
 	exit $$status
