@@ -17,10 +17,14 @@ inputs are those of bea338e. Release 1.0 (commit f2dd36d) signed off the tile
 only. Every cluster figure rests on the tile's views and on the SRAM's
 typical-only model, so it is an estimate.
 
-Release 1.2 adds the tile fence (see Fencing a tile) as an ECO on the routed
-cluster of release 1.1, with the tile unchanged. It is not released yet: the
-one ``make signoff`` from a clean checkout that marks it has not run. Until it
-has, the hand-off views of release 1.1 are the ones to integrate.
+Release 1.2 (commit c44639a) adds the tile fence (see Fencing a tile) as an
+ECO on the routed cluster of release 1.1, with the tile unchanged. Both
+levels gave SIGNOFF PASS in one ``make signoff`` from a clean checkout, with
+the lock compared and the frozen start checked, and every project script
+passing. Its hand-off views come from that run and replace those of release
+1.1. One figure of the ECO is listed, not met: 67 endpoint checks outside the
+changed cones moved by more than 2 ps against release 1.1, by at most 5.17 ps,
+each with its cause in the record of that run (runs/, fence ECO, fourth run).
 
 Placement and pins
 ------------------

@@ -320,6 +320,16 @@ are estimates.
      - 0 (router, third round); sign-off routing rules 2 and DRC deck 2 (corner spacing, M3)
      - 257 cells added, 0 moved or removed, 19 sized in place, 954 nets rerouted; tile SIGNOFF PASS (28 passed), cluster SIGNOFF OPEN (29 passed; open routing, drc)
      - closure_11.rst
+   * - fence ECO, fourth run (release 1.2): ``make signoff`` in a clean checkout at 95d733a, at c44639a from the cluster's sign-off on; release 1.1 rebuilt and matched by checksum
+     - tile and cluster
+     - tile to GDS and sign-off; cluster 1.1 to GDS, ECO placed, four route rounds until a round left no corner-spacing marker, threshold-voltage step, GDS, full sign-off, every script
+     - 0.0 / 0.0 (lockup latches); every slack item passes
+     - 0
+     - +6.6 (FF)
+     - not applicable (incremental global route)
+     - 0 (router, fourth round); sign-off routing rules and DRC deck pass
+     - 257 cells added, 0 moved or removed, 19 sized in place, 955 nets rerouted; tile SIGNOFF PASS (28 passed), cluster SIGNOFF PASS (31 passed)
+     - closure_12.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and

@@ -359,8 +359,11 @@ def main():
         if abs(shares.unexplained) >= LISTED:
             parts.append(f"stages with no moved net or slew {shares.unexplained:+.2f}")
         results.append((mode, corner, check, pin, move, "; ".join(parts) + " ps"))
-        if items:
-            largest[items[0]] = largest.get(items[0], 0) + 1
+        shares_by_cause = [(net, shares.nets[net]["share"]) for net in items]
+        shares_by_cause += [(name.split(",")[0], share) for name, share in shares.rows.items()]
+        if shares_by_cause:
+            cause = max(shares_by_cause, key=lambda item: abs(item[1]))[0]
+            largest[cause] = largest.get(cause, 0) + 1
 
     with open(arguments.out, "w") as stream:
         stream.write("mode\tcorner\tcheck\tendpoint\tmove\tcauses\n")

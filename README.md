@@ -13,20 +13,19 @@ times in `tca_cluster`.
 
 ## Status
 
-**Release 1.1 is signed off at both levels. Release 1.2, the tile fence, is
-built as an ECO and judged, but not signed off or released.** Release 1.2
-adds the `FENCE` register and error code 4, so that firmware can fence a tile
-that fails production test (Drava-TCA interface, Fenced tiles). It is made on
-the routed cluster database of release 1.1 by `make cluster-eco-fence`, with
-the RTL and bench change as `eco/fence.patch` on a copy of the frozen sources
-and the tile unchanged ([runs/closure_9.rst](runs/closure_9.rst) to
-[runs/closure_11.rst](runs/closure_11.rst)).
+**Releases 1.1 and 1.2 are signed off at both levels.** Release 1.2 adds the
+`FENCE` register and error code 4, so that firmware can fence a tile that
+fails production test (Drava-TCA interface, Fenced tiles). It is made on the
+routed cluster database of release 1.1 by `make cluster-eco-fence`, with the
+RTL and bench change as `eco/fence.patch` on a copy of the frozen sources and
+the tile unchanged ([runs/closure_9.rst](runs/closure_9.rst) to
+[runs/closure_12.rst](runs/closure_12.rst)).
 
 | release | commit | build inputs of | `tca_tile` | `tca_cluster` |
 |---|---|---|---|---|
 | 1.0 | f2dd36d | c846882 | SIGNOFF PASS | SIGNOFF OPEN (slack) |
 | 1.1 | 9c165be | bea338e | SIGNOFF PASS | SIGNOFF PASS |
-| 1.2 | not released | | (release 1.1's tile) | not signed off: routing and DRC (2 corner-spacing markers in the third run) |
+| 1.2 | c44639a | 95d733a | SIGNOFF PASS (release 1.1's tile) | SIGNOFF PASS (`signoff/tca_cluster_eco.toml`) |
 
 | run | `tca_tile` | `tca_cluster` |
 |---|---|---|
@@ -37,27 +36,25 @@ and the tile unchanged ([runs/closure_9.rst](runs/closure_9.rst) to
 | fence ECO, first run (6b8f9a2 before its SLVT gates, on release 1.1's databases; runs/closure_9.rst) | (release 1.1's) | SIGNOFF FAIL (26 passed): slack -14.9 ps, routing and DRC corner spacing (221), record |
 | fence ECO, second run: `make signoff` in a clean checkout, ECO inputs of b3b12ec (runs/closure_10.rst) | SIGNOFF PASS (28 passed) | SIGNOFF OPEN (28 passed, lock compared): routing and DRC, 125 corner-spacing markers |
 | fence ECO, third run: `make signoff` in a clean checkout, ECO inputs of ef2f499 (runs/closure_11.rst) | SIGNOFF PASS (28 passed) | SIGNOFF OPEN (29 passed, lock compared): routing and DRC, 2 corner-spacing markers |
+| fence ECO, fourth run: `make signoff` in a clean checkout at 95d733a, at c44639a from the cluster's sign-off on (release 1.2; runs/closure_12.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (31 passed, lock compared) |
+| `signoff run --release` at c44639a on the same databases | SIGNOFF PASS (28 passed) | SIGNOFF PASS (31 passed) |
 
-The release 1.2 figures come from the third run, whose `make signoff` started
-in a clean checkout at 691f73d, rebuilt release 1.1 and matched its
-checksums, and was started again at ef2f499 once the ECO had begun
-(runs/closure_11.rst says how). The ECO adds 257 cells (221 of the change, 24
-of them scan flops, and 36 from repair), moves and removes none, sizes 19 old
-cells in place and routes 954 nets again. Every slack item passes, and so do
-frozen, equivalence, rtl, LVS, IR, clocks, record, the bench, coverage,
-mutants and gate simulation, flat timing in every mode and corner, scan shift
-through all 36 chains and BIST on the final netlist. The cluster is not
-signed off: its three route rounds left 2 corner-spacing markers on M3
-between new and held wires. The router does not judge corner spacing against
-held wires given as special shapes; held M2 and M3 shapes near each round's
-wires now also go to it as obstructions, which took the markers from 125 to
-2. A fourth round, tried on that run's database, left none, and routing and
-DRC then passed in `signoff run --only routing,drc` but for their pending
-rows; the stage now routes rounds until none is left (83b351b), which the next
-`make signoff` has to show. Outside the changed cones 67 endpoint checks
-move by more than 2 ps, by at most 5.17 ps, each listed with its cause.
+The release 1.2 figures come from the fourth run. Its `make signoff` started
+in a clean checkout at 95d733a, rebuilt release 1.1 and matched its
+checksums, and applied the ECO. Once the ECO's fourth route round had left no
+corner-spacing marker, the checkout moved to c44639a, which only removes the
+pending rows of routing and drc, before the cluster's sign-off began. The ECO
+adds 257 cells (221 of the change, 24 of them scan flops, and 36 from
+repair), moves and removes none, sizes 19 old cells in place and routes 955
+nets again. Every sign-off item passes at both levels, and so do flat timing
+in every mode and corner, scan shift through all 36 chains and BIST on the
+final netlist. One figure of the ECO misses its bound and stays listed (the
+`eco_slack` row of `signoff/pending`): outside the changed cones 67 endpoint
+checks move by more than 2 ps, by at most 5.17 ps. Each is traced to its cause
+in runs/closure_12.rst, a held net whose neighbour the ECO routed away or
+added, or a port reference register that changed.
 
-| figure | specification | release 1.1 (make signoff at 9c165be) | release 1.2 ECO (third run) |
+| figure | specification | release 1.1 (make signoff at 9c165be) | release 1.2 (fourth ECO run) |
 |---|---|---|---|
 | cluster setup / hold at SS and FF, every mode | clean | 0.0 ps (latches) / +7.1 ps | 0.0 ps (latches) / +6.6 ps |
 | flat timing, both levels | clean | clean | clean in every mode and corner |
@@ -68,8 +65,8 @@ move by more than 2 ps, by at most 5.17 ps, each listed with its cause.
 | scan-enable settling | within 4 cycles | +1,286.6 ps setup, +57.1 ps hold | +1,278.7 ps setup, +57.1 ps hold |
 | SLVT share, cluster | at most 28% | 3.16% | 3.26% |
 | BIST on the final netlist | first failing address of each macro | 12 of 12 | 12 of 12 |
-| cluster routing and DRC | no class beyond a stock block's | router 0, pass | 2 corner-spacing markers on M3 (M3.S.6 2 in the deck) |
-| endpoint moves outside the changed cones | at most 2 ps | | 67 checks, at most 5.17 ps |
+| cluster routing and DRC | no class beyond a stock block's | router 0, pass | router 0, pass (4 route rounds, the last with no corner-spacing marker) |
+| endpoint moves outside the changed cones | at most 2 ps | | **67 checks, at most 5.17 ps** (listed, each with its cause) |
 
 Release 1.0's figures come from `make signoff` at c846882 (records in
 [runs/closure_3.rst](runs/closure_3.rst) and
@@ -125,9 +122,15 @@ Closed:
   electrical, placement, routing, DRC, LVS, equivalence, IR and power item
   passed; in the same run flat timing in every mode and corner, group skew and
   separation, settling, chains, scan shift through all 36 chains and BIST
+- release 1.2, the tile fence, signed off at both levels by `make signoff` in
+  a clean checkout (95d733a, then c44639a from the cluster's sign-off on):
+  cluster SIGNOFF PASS with `frozen` passing
+  (cells added 257, moved 0, removed 0, sized 19, nets routed again 955),
+  every route round's corner-spacing marker gone after four rounds
 - `make handoff` on the build of 9c165be: 24 files, one SPEF per level, every
-  view read back and linked; the same on the fence ECO's second and third runs, with the
-  cluster's views from the ECO database
+  view read back and linked; the same on every fence ECO run since the second,
+  the fourth (release 1.2) included, with the cluster's views from the ECO
+  database
 - the tile's timing views agree with flat timing: their input constraints carry
   the cluster's OCV and the edge that the top may bring, which the top keeps
   within 150 ps; on the 52f1d10 databases the new view and flat timing both
@@ -148,11 +151,12 @@ Closed:
 
 Open:
 
-- release 1.2 (tile fence): not signed off, see the third ECO run above and
-  [runs/closure_11.rst](runs/closure_11.rst); routing and DRC (2
-  corner-spacing markers between new and held wires, none after a fourth
-  route round in a trial), and endpoint moves outside the changed cones
-  (67 checks above 2 ps, at most 5.17 ps)
+- release 1.2 (tile fence): endpoint moves outside the changed cones, 67
+  checks above the bound of 2 ps, at most 5.17 ps, after three attempts at
+  the route; each is traced to its cause in
+  [runs/closure_12.rst](runs/closure_12.rst)
+- the mutant survivor `taken_recently[0]` bit 1 of column 2, which no test at
+  the ports can reach without breaking the interface (runs/closure_9.rst)
 - the flow's own chain file numbers the top chains 0 to 3 (review finding T3)
 
 ## Use
@@ -169,11 +173,11 @@ synthesized cluster, and the floorplan and scan check. Other targets:
 
 | target | result |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels, then every script below; 3 h 25 min at 9c165be |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels, then every script below; 3 h 25 min at 9c165be, 4 h 44 min with the fence ECO at c44639a |
 | `make tile-gds`, `make cluster-gds` | one level to GDS in `build/tca_tile/final/` or `build/tca_cluster/final/` |
 | `make cluster-eco-fence cluster-eco-gds` | the fence ECO on the routed cluster of release 1.1, to GDS in `build/tca_cluster_eco/final/` |
 | `make eco-src eco-synth` | the patched copy of the RTL and bench in `build/eco/src/`, and its synthesis for equivalence |
-| `make eco-slack` | the slack of every endpoint in releases 1.1 and 1.2, each mode at SS and FF, compared |
+| `make eco-slack` | the slack of every endpoint in releases 1.1 and 1.2, each mode at SS and FF, compared, and each move outside the changed cones traced to its nets |
 | `make fence-ports-sim` | the cluster bench with its checks at the tiles' ports, a tile forced faulty among them |
 | `make handoff` | GDS, abstract, Liberty per corner, netlists, SPEF, SDC and chain order in `build/handoff/` |
 | `make scan-sim reset-sim bist-sim` | scan shift through every chain, four-state reset, BIST on the final netlist |
