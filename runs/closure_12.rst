@@ -79,6 +79,14 @@ Results
 * ``make signoff`` ended at 01:19 with no step failed, 4 h 44 min after its
   start.
 
+``runs/signoff.csv`` was then recorded again from this run's databases at
+c44639a, each level with its own output folder (``signoff run --only
+bench,size,structure,placement,routing,power,slack,constrained,exceptions
+--record``): 14 tile and 17 cluster figures written, and 8 of them changed,
+among them the cluster's hold (+6.775 to +6.618 ps), cell area (6,641.7 to
+6,673.1 um2), synthesized cells (26,786 to 26,856, the patched RTL's) and
+wire length (618,661 to 628,156 um).
+
 Checksums of the ECO database: ``6_final.odb`` ac6af6b2..., ``6_final.v``
 586b6dd8... (as in the third run), ``6_final.def`` 3d9f2167... (the fourth
 round's 4 nets differ).
