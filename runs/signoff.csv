@@ -2,20 +2,20 @@ name,figure,value
 tca_cluster,bench_scan_fill_from_ns,48
 tca_cluster,bench_scan_fill_to_ns,4048
 tca_cluster,bench_tile_probes_per_kcycle,3143
-tca_cluster,cell_area_um2,6673.11
+tca_cluster,cell_area_um2,6684.46
 tca_cluster,core_area_um2,119701
 tca_cluster,die_area_um2,119807
-tca_cluster,excepted_endpoints,15746
+tca_cluster,excepted_endpoints,15832
 tca_cluster,exceptions,16
-tca_cluster,hold_slack_ns,0.006618
+tca_cluster,hold_slack_ns,0.001752
 tca_cluster,max_delays_ns,1
 tca_cluster,multicycles,18
 tca_cluster,period_ns,1
-tca_cluster,power_mw,149.795
+tca_cluster,power_mw,149.97
 tca_cluster,setup_slack_ns,0
-tca_cluster,synth_cells,26856
-tca_cluster,timed_endpoints,61190
-tca_cluster,wire_length_um,628156
+tca_cluster,synth_cells,27117
+tca_cluster,timed_endpoints,61493
+tca_cluster,wire_length_um,654252
 tca_tile,bench_port_to_count_cycles,7
 tca_tile,bench_tile_probes_per_kcycle,3149
 tca_tile,cell_area_um2,4920.53
