@@ -26,13 +26,16 @@ passing. Its hand-off views come from that run and replace those of release
 changed cones moved by more than 2 ps against release 1.1, by at most 5.17 ps,
 each with its cause in the record of that run (runs/, fence ECO, fourth run).
 
-Release 1.3 mends six defects of release 1.2 (Drava-TCA design review record,
-Defects of release 1.2), and the cluster is laid out again from its sources
-with the fence in the RTL. It is not signed off yet: its first ``make signoff``
-gave SIGNOFF PASS for the tile and SIGNOFF FAIL for the cluster on setup at SS
-(the record of that run in runs/, release 1.3). Until it is, the hand-off
-views of release 1.2 are the ones to integrate, and the firmware rules of these
-notes and of the interface are those of release 1.3.
+Release 1.3 (commit d5d8be6, built from the inputs of 93afe9c) mends six
+defects of release 1.2 (Drava-TCA design review record, Defects of release
+1.2), and the cluster is laid out again from its sources with the fence in the
+RTL. Both levels gave SIGNOFF PASS in one ``make signoff`` from a clean
+checkout, with the lock compared, and again under ``signoff run --release`` on
+the same databases; every project script passed (the record of that run in
+runs/, release 1.3, second run). Its hand-off views come from that run and
+replace those of release 1.2. The cluster's margins are a few picoseconds:
+setup into registers and ports +4.7 ps at SS (``res_ready`` in ``shift``),
+hold +1.75 ps at FF.
 
 Placement and pins
 ------------------
@@ -435,8 +438,9 @@ Open items
 ----------
 
 Each item below stands in the README with its figure. Release 1.0 was built
-by ``make signoff`` at c846882, and release 1.1 by ``make signoff`` at
-9c165be, which signed off both levels.
+by ``make signoff`` at c846882, release 1.1 by ``make signoff`` at 9c165be,
+and release 1.3 by ``make signoff`` at 93afe9c; the last two signed off both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -444,10 +448,10 @@ by ``make signoff`` at c846882, and release 1.1 by ``make signoff`` at
    * - item
      - figure
      - run
-   * - cluster setup at SS, release 1.3
-     - -44.1 ps func, -46.8 ps capture (scan inputs of tile 3), -16.7 ps
-       shift (``FENCE`` compare, mended in the RTL)
-     - ``make signoff`` at 7fe694f
+   * - cluster margins, release 1.3
+     - setup into registers and ports +5.8 ps func, +4.7 ps shift, +7.7 ps
+       capture; hold +1.75 ps at FF; group 3 skew 91.3 ps
+     - ``make signoff`` at 93afe9c
    * - FF timing model of the cluster
      - late clock-to-output only; the tile's FF model now carries the early
        arrivals

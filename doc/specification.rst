@@ -12,7 +12,7 @@ Everything seen at the ports, every field, register and ordering rule, is fixed
 in the Drava-TCA interface. This note describes how the design meets it, cycle
 by cycle where a bench needs the timing, and derives the main sizes and margins.
 It follows the build: the tile as signed off (tile flow at f93b954) and the
-routed cluster of record (cluster flow at ec8c870). Where the build departs
+routed cluster of release 1.3 (``make signoff`` at 93afe9c). Where the build departs
 from the plan, the section says what changed. Figures marked as estimates rest
 on the plan and on the platform's Liberty and LEF data, and measured figures
 name their run.
@@ -595,9 +595,9 @@ construction, and an assertion in the sequencer checks that no group clock edge
 follows a change of the internal scan enable within 4 cycles. ``make
 se-settling`` times the hold register and the scan enable tree to every scan
 flop, clock gate test enable and tile ``scan_en`` pin of the routed cluster,
-without case analysis, against that 4-cycle window (+1,352 ps setup at SS and
-+36.3 ps hold at FF on the first pass, flow at 348d738; not yet run on the
-cluster of record). The tester needs ``scan_phase``
+without case analysis, against that 4-cycle window (+1,265.9 ps setup at SS
+and +55.5 ps hold at FF on the cluster of release 1.3, ``make signoff`` at
+93afe9c). The tester needs ``scan_phase``
 because the divided clocks are internal. It aligns each chain's ``scan_in`` to
 the phase of the chain's first register and its ``scan_out`` to the phase of
 its last, which the chain order file gives.
@@ -1092,17 +1092,16 @@ shifts random data through every chain. The measured drops fit the split.
      - 0.33%
      - 0.4%
      - ``signoff run``, ir (f93b954)
-   * - cluster, ``func``, 149.4 mW
-     - 1.14% VDD, 1.24% VSS
+   * - cluster, ``func``, 150.0 mW
+     - 1.14% VDD, 1.26% VSS
      - 2.0%
-     - ``signoff run``, ir, in ``make signoff`` (c846882)
+     - ``signoff run``, ir, in ``make signoff`` (93afe9c, release 1.3)
    * - cluster, ``shift`` at 1.25 times power
-     - 0.92% VDD, 0.86% VSS; 1.31% and 1.17% with the tile's drop
+     - 0.85% VDD, 0.72% VSS; 1.24% and 1.03% with the tile's drop
      - 2.5%; 3%
      - ``make ir-shift``, same run
 
-The ``shift`` figures and the IR maps in ``runs/`` come from the first pass's
-databases, and ``shift`` IR has not yet run on the cluster of record.
+The IR maps in ``runs/`` come from the same run.
 
 Tile port budgets
 -----------------

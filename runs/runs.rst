@@ -340,6 +340,16 @@ are estimates.
      - 0 (router, ninth pass); DRC deck pass
      - cluster 6,927.4 um2, 27,107 synthesized cells, wire 612,390 um; tile SIGNOFF PASS (28 passed), cluster SIGNOFF FAIL (28 passed; failed slack, record)
      - closure_13.rst
+   * - release 1.3, second run: ``make signoff`` in a clean checkout at 93afe9c, at d5d8be6 from the cluster's sign-off on (figures recorded from a second checkout's identical databases, no pending row); decoder fields registered, M2 held over the spine
+     - tile and cluster
+     - tile to GDS and sign-off; cluster to GDS, full sign-off, every script; ``signoff run --release`` at both levels; ``make handoff``
+     - 0.0 / 0.0 (lockup latches); into registers and ports +5.8 / +4.7, capture +7.7
+     - 0
+     - +1.75 (FF)
+     - 0
+     - 0 (router); DRC deck pass
+     - cluster 6,684.5 um2, 27,117 synthesized cells, wire 654,252 um, 150.0 mW; tile SIGNOFF PASS (28 passed), cluster SIGNOFF PASS (30 passed)
+     - closure_14.rst
 
 Function runs at 5b31079 (``signoff run --only lock,design,bench``): the tile
 bench passes 13 of 13 items with ``bench_tile_probes_per_kcycle`` 3,149 and

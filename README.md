@@ -13,10 +13,9 @@ times in `tca_cluster`.
 
 ## Status
 
-**Releases 1.1 and 1.2 are signed off at both levels. Release 1.3 is not
-signed off yet: its first run gave SIGNOFF PASS for the tile and SIGNOFF FAIL
-for the cluster on setup.** Release 1.2 adds the `FENCE` register and error
-code 4, so that firmware can fence a tile that fails production test
+**Releases 1.1, 1.2 and 1.3 are signed off at both levels. Release 1.3
+(d5d8be6, built from the inputs of 93afe9c) is the one to integrate.** Release 1.2 added the `FENCE` register
+and error code 4, so that firmware can fence a tile that fails production test
 (Drava-TCA interface, Fenced tiles). It was made on the routed cluster
 database of release 1.1 by an ECO, with the RTL and bench change as
 `eco/fence.patch` on a copy of the frozen sources and the tile unchanged
@@ -34,24 +33,28 @@ from its sources by the flow of release 1.1. The fence ECO (`eco/`,
 `signoff/tca_cluster_eco.toml` and the endpoint-slack scripts) stays in the
 tree outside the build and CI, and runs at c44639a.
 
-The first `make signoff` of release 1.3, at 7fe694f in a clean checkout
-([runs/closure_13.rst](runs/closure_13.rst)), missed setup at SS in three
-modes: -44.1 ps in func and -46.8 ps in capture on `scan_in[25]` into tile 3,
-whose nets to tile 3 the router laid on M2 for about 140 um a span, and
--16.7 ps in shift on the `FENCE` compare behind the command port. The decoder
-registers the command fields before that compare since 34f67c9, which is not
-yet laid out. The cluster's global routes hold M2 over the spine to a fifth
-of its tracks since 2ca7b1c, which moved those spans to M4 and M6 in a global
-route of that run's database. With both fixes the cluster's global-route stage
-read -3.1 ps of setup at SS (-48.8 ps in the run), and its func repair left
--20.5 ps on `u_tile_3/scan_in[4]` after hold repair (-32.2 ps in the run); the
-next `make signoff` must show whether the route closes it.
+The first `make signoff` of release 1.3, at 7fe694f
+([runs/closure_13.rst](runs/closure_13.rst)), missed cluster setup at SS on
+the scan inputs of tile 3, which the router had laid on M2 across the spine,
+and on the `FENCE` compare behind the command port. The decoder registers the
+command fields ahead of that compare since 34f67c9, and the cluster's global
+routes hold M2 between the tile rows to a fifth of its tracks since 2ca7b1c.
+The second `make signoff`, in a clean checkout at 93afe9c
+([runs/closure_14.rst](runs/closure_14.rst)), gave SIGNOFF PASS at both
+levels: the tile with 28 checks passed, the cluster with 30, after
+`runs/signoff.csv` had been recorded again from a second checkout's cluster
+whose databases equal this run's byte for byte (d5d8be6, the commit of the
+cluster's sign-off). `signoff run --release` then passed at both levels on the
+same databases, and `make handoff` wrote its 24 files. Every project script of
+the run passed. The margins are thin: cluster setup into registers and ports
++4.7 ps (shift) to +7.7 ps, hold +1.75 ps at FF.
 
 | release | commit | build inputs of | `tca_tile` | `tca_cluster` |
 |---|---|---|---|---|
 | 1.0 | f2dd36d | c846882 | SIGNOFF PASS | SIGNOFF OPEN (slack) |
 | 1.1 | 9c165be | bea338e | SIGNOFF PASS | SIGNOFF PASS |
 | 1.2 | c44639a | 95d733a | SIGNOFF PASS (release 1.1's tile) | SIGNOFF PASS (`signoff/tca_cluster_eco.toml`) |
+| 1.3 | d5d8be6 | 93afe9c | SIGNOFF PASS | SIGNOFF PASS |
 
 | run | `tca_tile` | `tca_cluster` |
 |---|---|---|
@@ -65,6 +68,8 @@ next `make signoff` must show whether the route closes it.
 | fence ECO, fourth run: `make signoff` in a clean checkout at 95d733a, at c44639a from the cluster's sign-off on (release 1.2; runs/closure_12.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (31 passed, lock compared) |
 | `signoff run --release` at c44639a on the same databases | SIGNOFF PASS (28 passed) | SIGNOFF PASS (31 passed) |
 | release 1.3, first run: `make signoff` in a clean checkout at 7fe694f, the tile built there at 81566f8 with the same inputs (runs/closure_13.rst) | SIGNOFF PASS (28 passed) | SIGNOFF FAIL (28 passed): slack 60 of 63, setup -44.1 / -16.7 / -46.8 ps in func / shift / capture; record |
+| release 1.3, second run: `make signoff` in a clean checkout at 93afe9c, at d5d8be6 (recorded figures, no pending row) from the cluster's sign-off on (runs/closure_14.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed, lock compared; slack 63 of 63) |
+| `signoff run --release` at d5d8be6 on the same databases | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed) |
 
 The release 1.2 figures come from the fourth run. Its `make signoff` started
 in a clean checkout at 95d733a, rebuilt release 1.1 and matched its
@@ -81,19 +86,19 @@ checks move by more than 2 ps, by at most 5.17 ps. Each is traced to its cause
 in runs/closure_12.rst, a held net whose neighbour the ECO routed away or
 added, or a port reference register that changed.
 
-| figure | specification | release 1.1 (make signoff at 9c165be) | release 1.2 (fourth ECO run) |
-|---|---|---|---|
-| cluster setup / hold at SS and FF, every mode | clean | 0.0 ps (latches) / +7.1 ps | 0.0 ps (latches) / +6.6 ps |
-| flat timing, both levels | clean | clean | clean in every mode and corner |
-| group skew / separation in shift | under 100 ps / at least 0.8 ns | 36.1 / 41.6 / 50.5 / 67.1 ps; 855.0 ps | 35.8 / 41.5 / 51.1 / 67.0 ps; 854.5 ps |
-| port-register skew, clock slew | within 50 ps; 60 ps | 35.3 ps; 50.2 ps | 35.5 ps; 53.5 ps |
-| static IR, func / shift with the tile's share | 2.0% top | 1.14% VDD, 1.26% VSS (149.7 mW) / 1.39%, 1.29% | 1.14% VDD, 1.26% VSS (149.8 mW) / 1.39% VDD, 1.29% VSS |
-| scan chains, top | within 5% | 1,935 to 1,936 | 1,935 to 1,949 (0.72%); 36 of 36 shift |
-| scan-enable settling | within 4 cycles | +1,286.6 ps setup, +57.1 ps hold | +1,278.7 ps setup, +57.1 ps hold |
-| SLVT share, cluster | at most 28% | 3.16% | 3.26% |
-| BIST on the final netlist | first failing address of each macro | 12 of 12 | 12 of 12 |
-| cluster routing and DRC | no class beyond a stock block's | router 0, pass | router 0, pass (4 route rounds, the last with no corner-spacing marker) |
-| endpoint moves outside the changed cones | at most 2 ps | | **67 checks, at most 5.17 ps** (listed, each with its cause) |
+| figure | specification | release 1.1 (make signoff at 9c165be) | release 1.2 (fourth ECO run) | release 1.3 (second run, make signoff at 93afe9c) |
+|---|---|---|---|---|
+| cluster setup / hold at SS and FF, every mode | clean | 0.0 ps (latches) / +7.1 ps | 0.0 ps (latches) / +6.6 ps | 0.0 ps (latches), into registers and ports +4.7 ps / +1.75 ps |
+| flat timing, both levels | clean | clean | clean in every mode and corner | clean in every mode and corner |
+| group skew / separation in shift | under 100 ps / at least 0.8 ns | 36.1 / 41.6 / 50.5 / 67.1 ps; 855.0 ps | 35.8 / 41.5 / 51.1 / 67.0 ps; 854.5 ps | 36.3 / 30.1 / 37.4 / 91.3 ps; 858.2 ps |
+| port-register skew, clock slew | within 50 ps; 60 ps | 35.3 ps; 50.2 ps | 35.5 ps; 53.5 ps | 45.0 ps; 43.8 ps |
+| static IR, func / shift with the tile's share | 2.0% top | 1.14% VDD, 1.26% VSS (149.7 mW) / 1.39%, 1.29% | 1.14% VDD, 1.26% VSS (149.8 mW) / 1.39% VDD, 1.29% VSS | 1.14% VDD, 1.26% VSS (150.0 mW) / 1.24% VDD, 1.03% VSS |
+| scan chains, top | within 5% | 1,935 to 1,936 | 1,935 to 1,949 (0.72%); 36 of 36 shift | 1,952 to 1,953 (0.05%); 36 of 36 shift |
+| scan-enable settling | within 4 cycles | +1,286.6 ps setup, +57.1 ps hold | +1,278.7 ps setup, +57.1 ps hold | +1,265.9 ps setup, +55.5 ps hold |
+| SLVT share, cluster | at most 28% | 3.16% | 3.26% | 3.10% |
+| BIST on the final netlist | first failing address of each macro | 12 of 12 | 12 of 12 | 12 of 12 |
+| cluster routing and DRC | no class beyond a stock block's | router 0, pass | router 0, pass (4 route rounds, the last with no corner-spacing marker) | router 0, pass |
+| endpoint moves outside the changed cones | at most 2 ps | | **67 checks, at most 5.17 ps** (listed, each with its cause) | not applicable (laid out from its sources) |
 
 Release 1.0's figures come from `make signoff` at c846882 (records in
 [runs/closure_3.rst](runs/closure_3.rst) and
@@ -160,10 +165,17 @@ Closed:
   cluster SIGNOFF PASS with `frozen` passing
   (cells added 257, moved 0, removed 0, sized 19, nets routed again 955),
   every route round's corner-spacing marker gone after four rounds
+- release 1.3 signed off at both levels by `make signoff` in a clean checkout
+  at 93afe9c (d5d8be6 from the cluster's sign-off on) and by `signoff run
+  --release` on the same databases; every project script of the run passed
+  (runs/closure_14.rst)
 - `make handoff` on the build of 9c165be: 24 files, one SPEF per level, every
   view read back and linked; the same on every fence ECO run since the second,
   the fourth (release 1.2) included, with the cluster's views from the ECO
   database
+- `make handoff` on the build of release 1.3's second run: 24 files, every view
+  read back and linked, worst slack 0.0 ps setup and +1.8 ps hold on the
+  cluster's netlist with its SPEF
 - the tile's timing views agree with flat timing: their input constraints carry
   the cluster's OCV and the edge that the top may bring, which the top keeps
   within 150 ps; on the 52f1d10 databases the new view and flat timing both
@@ -184,12 +196,11 @@ Closed:
 
 Open:
 
-- release 1.3, cluster setup at SS (`make signoff` at 7fe694f): -44.1 ps in
-  func and -46.8 ps in capture on the scan inputs of tile 3, laid on M2 across
-  the spine (flow fix at 2ca7b1c, judged at global route only); -16.7 ps in
-  shift on the `FENCE` compare (RTL fix at 34f67c9); neither laid out yet (the
-  `tca_cluster:slack` row of `signoff/pending`), and `runs/signoff.csv` must be
-  recorded again from the next run
+- release 1.3's cluster passes with thin margins: setup into registers and
+  ports +5.8 ps in func (`scan_in[25]` into tile 3), +4.7 ps in shift
+  (`res_ready` into the result port) and +7.7 ps in capture; hold +1.75 ps at
+  FF (a scan path in column 3); group 3 skew 91.3 ps against 100 ps. A change
+  of the layout may lose them
 - the count of a tile's requests that holds a released tile steps down on any
   beat with the last-beat flag and saturates at 3, so a fabric that breaks its
   rules, or a tile with `fetch_valid` stuck high, can end the hold early; a
@@ -217,7 +228,7 @@ the floorplan and scan check. Other targets:
 
 | target | result |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels, then every script below; 3 h 25 min at 9c165be; at 7fe694f the tile took 1 h 20 min and the cluster 1 h 50 min to GDS |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels, then every script below; 3 h 25 min at 9c165be; at 93afe9c the tile took 1 h 05 min and the cluster 1 h 06 min to GDS, the cluster's sign-off 27 min |
 | `make tile-gds`, `make cluster-gds` | one level to GDS in `build/tca_tile/final/` or `build/tca_cluster/final/` |
 | `make fence-ports-sim` | the cluster bench with its checks at the tiles' ports, a tile forced faulty among them |
 | `make handoff` | GDS, abstract, Liberty per corner, netlists, SPEF, SDC and chain order in `build/handoff/` |
