@@ -14,9 +14,9 @@ times in `tca_cluster`.
 ## Status
 
 **Releases 1.1, 1.2 and 1.3 are signed off at both levels. Release 1.3
-(d5d8be6, built from the inputs of 93afe9c) is the one to integrate.** Release 1.2 added the `FENCE` register
-and error code 4, so that firmware can fence a tile that fails production test
-(Drava-TCA interface, Fenced tiles). It was made on the routed cluster
+(d5d8be6, built from the inputs of 93afe9c) is the one to integrate.**
+Release 1.2 added the `FENCE` register and error code 4, so that firmware can
+fence a tile that fails production test (Drava-TCA interface, Fenced tiles). It was made on the routed cluster
 database of release 1.1 by an ECO, with the RTL and bench change as
 `eco/fence.patch` on a copy of the frozen sources and the tile unchanged
 ([runs/closure_9.rst](runs/closure_9.rst) to
