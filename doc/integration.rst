@@ -162,15 +162,18 @@ Harvesting is done by firmware after every reset, before the first edge:
    answered with error code 4 and is not counted, so firmware that receives
    one sends the edge again to another tile.
 
-A tile that fails while the cluster runs can be fenced at any time. Edges of
-that tile without a count result after the fence are lost and must be sent
-again to another tile. Counts of the tile that still arrive, within 64 cycles
-with ``res_ready`` high, are correct. To release a fenced tile, firmware waits
-until its queue has been drained (1,024 cycles, longer if BIST ran in that
-time) and until the fabric has answered every request that it took from the
-tile, then clears its bit. A request that ``req_ready`` still held inside the
-cluster leaves later, and the cluster keeps the tile in reset until its
-response has arrived. A reset clears every fence.
+A tile that fails while the cluster runs can be fenced whenever the command
+stream takes the ``FENCE`` write. It takes none while a table clear that waits
+for the tile holds two commands behind it, or while edges for the tile fill its
+queue and the command path, and a tile that then never finishes holds the
+cluster until a reset. Edges of that tile without a count result after the
+fence are lost and must be sent again to another tile. Counts of the tile that
+still arrive, within 64 cycles with ``res_ready`` high, are correct. To release
+a fenced tile, firmware waits until its queue has been drained (1,024 cycles,
+longer if BIST ran in that time) and until the fabric has answered every
+request that it took from the tile, then clears its bit. A request that
+``req_ready`` still held inside the cluster leaves later, and the cluster keeps
+the tile in reset until its response has arrived. A reset clears every fence.
 
 The fabric sees no change in its rules. It must still answer every request that
 a tile sent before it was fenced. The cluster takes and drops those beats with
